@@ -1,0 +1,214 @@
+=============================
+PFB ports and registers
+=============================
+
+The PFB's ports are grouped by interface. Every valid/ready port transfers a
+word in a cycle where both are high at the rising edge of ``clk``. A valid,
+once raised, stays high with its data unchanged until the transfer. Every
+ready output comes from a flop.
+
+Ports
+=====
+
+=================  =====  =======  =========================================================
+port               dir    clock    meaning
+=================  =====  =======  =========================================================
+``clk``            in              compute clock, 147.312 MHz
+``rst_n``          in              compute reset, active low, asynchronous assertion
+``cfg_clk``        in              register clock, 50 MHz, asynchronous to ``clk``
+``cfg_rst_n``      in              register reset, active low, asynchronous assertion
+``meas_valid``     in     clk      a measurement record is offered
+``meas_ready``     out    clk      the record is taken
+``meas_data``      in     clk      [126:120] channel, [119:100] IE, [99:80] QE, [79:60] IP,
+                                   [59:40] QP, [39:20] IL, [19:0] QL (signed sums)
+``aid_valid``      in     clk      an aiding record is offered
+``aid_ready``      out    clk      the record is taken
+``aid_data``       in     clk      [63:57] channel, [56] restart, [55:48] ignored,
+                                   [47:24] u_phi, [23:0] u_frq (Q2.21)
+``res_valid``      out    clk      a result beat is offered
+``res_ready``      in     clk      the beat is taken
+``res_last``       out    clk      high on the second beat of a result
+``res_data``       out    clk      result beat, see `Results`_
+``reg_req``        in     cfg_clk  register request, held until ``reg_ack`` rises
+``reg_we``         in     cfg_clk  1 for a write
+``reg_addr``       in     cfg_clk  byte address, [1:0] ignored
+``reg_wdata``      in     cfg_clk  write data
+``reg_ack``        out    cfg_clk  request done, held until ``reg_req`` falls
+``reg_rdata``      out    cfg_clk  read data, valid while ``reg_ack`` is high
+``bist_en``        in     clk      BIST mode
+``bist_sel``       in     clk      macro: 0 buffer, 1 state, 2 noise, 3-6 covariance bank 0-3
+``bist_men``       in     clk      macro enable
+``bist_wen``       in     clk      write enable
+``bist_ren``       in     clk      read enable
+``bist_addr``      in     clk      word address
+``bist_din``       in     clk      write data (bits 47:0 for a covariance bank)
+``bist_bm``        in     clk      bit mask, 1 writes the bit
+``bist_dout``      out    clk      read data
+``test_mode``      in              0 in functional mode, 1 in scan
+``scan_en``        in              scan shift enable
+``scan_in``        in              scan chain inputs
+``scan_out``       out             scan chain outputs, 0 until the chains are stitched
+=================  =====  =======  =========================================================
+
+The testbench drives inputs away from the active clock edge. Port budgets
+and edges are in ``doc/spec.rst``.
+
+Measurements
+============
+
+A record for channel c is accepted when ``meas_valid`` and ``meas_ready``
+are high. A channel at or above the served count (``min(128, 32 LANES)``,
+128 at four lanes) is dropped and counted in ``MEAS_DROPPED``. Every other
+record joins the queue of lane ``c mod LANES``.
+
+``meas_ready`` is low
+
+- during a compute reset and until the configuration has landed after either
+  reset,
+- while ``bist_en`` is high and until the macros are back in functional mode,
+- while any lane queue has no room for one more record (16 each), because
+  ready may not depend on the incoming channel,
+- in the cycle after a transfer, while the record's two words are written.
+
+Records of one lane start in the order they were accepted. A record for a
+channel that is in flight waits at the head of its queue until that channel
+retires. A lane whose head record cannot start holds back its queue only;
+the other lanes start without it after 32 cycles.
+
+Aiding
+======
+
+An aiding record for channel c is written to the channel's aiding word and
+sets its aiding-valid flag. The record serves the channel's next measurement
+to start, which clears the flag, so a record is used once. A second record
+before that measurement replaces the first. A channel at or above the served
+count is dropped and counted in ``AID_DROPPED``. With ``restart`` set, the
+record also clears the channel's channel-valid flag, so its next measurement
+starts from the configuration (for a channel given a new satellite).
+
+``aid_ready`` is low while any record is queued, waiting at the measurement
+port or in flight, besides the reset and BIST cases of ``meas_ready``. Aiding
+therefore lands between epochs, and a late record serves the next epoch. A
+measurement that starts without a valid aiding record is predicted unaided,
+counted in ``UNAIDED`` and reported with the unaided flag.
+
+Results
+=======
+
+Each channel's result is two beats. ``res_valid`` is low in reset and BIST.
+
+====  ===========  =================================================
+beat  bits         contents
+====  ===========  =================================================
+0     [127:121]    channel number
+0     [120]        1 if the channel was predicted without aiding
+0     [119:0]      amp, tau, phi, frq, rate (24 bits each, amp highest)
+1     [127:120]    C/N0 code, 0.5 dB-Hz a step
+1     [119:0]      variances of amp, tau, phi, frq, rate (amp highest)
+====  ===========  =================================================
+
+``res_last`` is 1 on beat 1. Results leave in the order in which the slots
+retire and, within a slot, in lane order. This differs from the input order
+(channels 0, 4, 1, 2, 3 leave as 0, 1, 2, 3, 4 when 0 and 4 share lane 0), so
+the receiver matches results by channel number.
+
+Register port
+=============
+
+A transfer is a four-phase handshake on ``cfg_clk``. The host raises
+``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block
+performs the access and raises ``reg_ack``, with ``reg_rdata`` valid for a
+read. The host then lowers ``reg_req``, and the block lowers ``reg_ack``.
+``reg_ack`` rises two ``cfg_clk`` edges after ``reg_req`` is sampled high and
+falls at the edge after ``reg_req`` is sampled low. ``reg_ack`` stays low
+during ``cfg_rst_n``. Unmapped addresses read 0 and ignore writes.
+
+Writes go to the register file at once and never wait for the compute
+domain. The file sends its whole set across whenever it differs from the last
+set sent. The compute side applies it at the next quiet point (no channel in
+flight, no record queued and ``meas_valid`` low for 64 cycles), so a write
+during an epoch takes effect for the next epoch. A write during a compute
+reset is kept and applied after that reset.
+
+=======  ==============  =====  ==========  ==============================================
+address  name            type   reset       meaning
+=======  ==============  =====  ==========  ==============================================
+0x000    ID              RO     0x50464201  block and version
+0x004    BUILD           RO                 [3:0] LANES, [15:8] served channels
+0x010    X0_AMP          RW     0x200000    initial amplitude, Q2.21 in [23:0]
+0x014    P0_AMP          RW     0x040000    initial variance of amp
+0x018    P0_TAU          RW     0x020000    initial variance of tau
+0x01C    P0_PHI          RW     0x200000    initial variance of phi
+0x020    P0_FRQ          RW     0x100000    initial variance of frq
+0x024    P0_RATE         RW     0x008000    initial variance of rate
+0x028    Q_AMP           RW     0x000400    process noise of amp
+0x02C    Q_TAU           RW     0x000100    process noise of tau
+0x030    Q_PHI           RW     0x001000    process noise of phi
+0x034    Q_FRQ           RW     0x000800    process noise of frq
+0x038    Q_RATE          RW     0x000200    process noise of rate
+0x03C    KAPPA           RW     0x000154    code chips per quarter cycle, Q2.21
+0x040    MEAS_SHIFT      RW     7           [3:0] left shift of the sums
+0x044    CN0_SHIFT       RW     4           [2:0] averaging shift of the C/N0 sums
+0x100    MEAS_DROPPED    RO     0           records above the served range
+0x104    AID_DROPPED     RO     0           aiding records above the served range
+0x108    UNAIDED         RO     0           channels started without aiding
+0x10C    RECIP_CLAMPED   RO     0           updates with S <= 0
+0x110    SATURATED       RO     0           lane results that saturated
+0x114    RESULTS         RO     0           results sent
+0x118    CFG_LANDED      RO     0           configuration copies applied
+=======  ==============  =====  ==========  ==============================================
+
+Writable fields are 24 bits (Q2.21) unless shown narrower; the unused upper
+bits read 0. Status counters are 32 bits, wrap, and are cleared by a compute
+reset. They are copied across continually and lag the compute domain by at
+most 64 ``cfg_clk`` cycles.
+
+Resets
+======
+
+===================  ===============================================================
+event                what the ports see
+===================  ===============================================================
+``rst_n`` low        ``meas_ready``, ``aid_ready``, ``res_valid`` low; ``bist_dout`` 0;
+                     queued records, channels in flight and undelivered results are
+                     lost; the register port keeps working
+``rst_n`` released   ready outputs rise once the configuration has been copied;
+                     every channel starts from the configuration
+``cfg_rst_n`` low    ``reg_ack`` low; registers return to their reset values; the
+                     compute side finishes the channels in flight, takes no new
+                     records, and applies the reset values at the next quiet point
+``cfg_rst_n``        registers accept accesses from the first ``cfg_clk`` edge after
+released             the synchronizer; ready outputs rise once the reset values have
+                     landed in the compute domain
+===================  ===============================================================
+
+Where requests meet
+===================
+
+=======================================  ====================================================
+requests                                 outcome
+=======================================  ====================================================
+sequencer read and intake write of the   the read goes first; the intake writes in the next
+buffer in one cycle                      free cycle
+two aiding records of one channel        the later one wins
+aiding for a channel being started       cannot happen: ``aid_ready`` is low while records
+                                         are queued or in flight
+two records of one channel               they run one after the other, in order
+register write and configuration copy    the copy takes the set as it was when sent; the
+                                         write goes with the next set
+``bist_en`` and traffic                  traffic is dropped as by a compute reset, after
+                                         the enables' guard cycle
+results of one slot                      lane order; the order between slots is free
+=======================================  ====================================================
+
+BIST
+====
+
+While ``bist_en`` is high, a request presented at clock edge n (``bist_men``
+high, with ``bist_wen`` or ``bist_ren``) reaches the selected macro at edge
+n+2. Read data appears on ``bist_dout`` after edge n+5 and holds until the
+next read. ``bist_dout`` is 0 when no read has been made since ``bist_en``
+rose. Requests may be presented every cycle. Raising ``bist_en`` takes two
+cycles to reach the macros, and the first request should come at least four
+cycles after ``bist_en`` rises. After ``bist_en`` falls, the ready outputs
+rise within 16 cycles once the configuration is in place.

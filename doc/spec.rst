@@ -1,0 +1,521 @@
+=====================================
+PFB channel prefilter bank: the design
+=====================================
+
+The prefilter bank (PFB) runs a five-state extended Kalman prefilter for every
+GNSS tracking channel once per 1 ms code epoch. For each channel it takes the
+correlator bank's early, prompt and late I/Q sums and the navigation
+processor's inertial aiding, predicts the channel's state, applies six
+sequential scalar updates, and returns the states, their variances and C/N0.
+The block is one flat level named ``pfb`` on IHP SG13G2, clocked at
+147.312 MHz (6.788 ns). Ports and registers are specified in
+``doc/interface.rst``. The Python model in ``model/`` is bit-exact against
+this document, and the testbench compares the RTL against it.
+
+The block has one level. Where the requirements ask for flat timing across a
+hierarchy, there is no hierarchy to flatten: sign-off times the block flat.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units
+=====
+
+=================  ==============================  =====================================================
+unit               module                          function
+=================  ==============================  =====================================================
+intake             ``pfb_intake``                  measurement and aiding ports, buffer writes,
+                                                   range check, aiding-valid flags
+sequencer          ``pfb_sequencer``               channel program, contexts, issue, channel-valid
+                                                   flags, start and retire of channels
+model unit         ``pfb_model``, ``pfb_cordic``   linearization and the Jacobian row of each update
+MAC lane (x L)     ``pfb_lane``, ``pfb_multiplier`` multiply, accumulate, round, register slice
+reciprocal         ``pfb_reciprocal``              1/S for each update, L requests at once
+C/N0 estimator     ``pfb_cn0``                     power averages, measurement noise R, C/N0 code
+result port        ``pfb_result``                  two-beat results, state write-back
+register file      ``pfb_regfile``                 register port on ``cfg_clk``
+crossing           ``pfb_cfg_cdc``                 configuration into ``clk``, status back
+wrappers           ``pfb_sram_256x64``,            macros with read-data register and BIST gating,
+                   ``pfb_sram_256x48``,            kit clock gate, synchronizers
+                   ``pfb_clock_gate``,
+                   ``pfb_sync``, ``pfb_reset_sync``
+=================  ==============================  =====================================================
+
+The lane count ``LANES`` (L) is a parameter of ``pfb``. The block serves
+``min(128, 32 L)`` channels. It was set to 4 from the first synthesis (see
+`Size`_).
+
+Number formats and arithmetic
+=============================
+
+Every lane operand, state, covariance entry and constant is a 24-bit
+two's-complement number in Q2.21 format (value = integer / 2^21, range
+-4.0 to 4.0 - 2^-21). Constants below are given as their integers.
+
+Three primitives are used everywhere. They are what the model's
+``model/arith.py`` implements.
+
+``sat(v, n)``
+    clamps an integer to the range of an n-bit two's-complement number.
+``rnd(v, p)``
+    divides v by 2^p, rounds half to even, and saturates to 24 bits. For
+    ``p = 0`` it is ``sat(v, 24)``. A saturation sets the rounding flag.
+``mul(a, b)``
+    ``rnd(a * b, 21)``, the Q2.21 product.
+
+The rounding saturates at 24 bits on its own because a 48-bit sum that
+saturated at 2^47 - 1 would otherwise round up into the sign bit (review
+item R13).
+
+Units of the states
+-------------------
+
+========  ==========================================  ==============================
+state     meaning                                     unit of 1.0
+========  ==========================================  ==============================
+amp       signal amplitude                             one scaled sum (see below)
+tau       code phase error of the replica             one chip
+phi       carrier phase error of the replica          a quarter cycle (pi/2 rad)
+frq       carrier frequency error                      a quarter cycle per epoch (250 Hz)
+rate      frequency rate error                         a quarter cycle per epoch squared
+========  ==========================================  ==============================
+
+A measured sum s (20 bits, signed) becomes the measurement
+``z = sat(s * 2^(2 + MEAS_SHIFT), 24)``, where ``MEAS_SHIFT`` is a register
+(default 7) chosen so that a typical signal amplitude lands near 1.0. The
+phase is kept in quarter cycles so that the phase derivative of the
+measurement, at most pi/2 times the amplitude, stays inside the format.
+
+Channel filter
+==============
+
+Dynamics and aiding
+-------------------
+
+The prediction uses ``x' = F x + G u`` with
+
+::
+
+    amp'  = amp
+    tau'  = tau + k frq + (k/2) rate + k u_phi
+    phi'  = phi +   frq + (1/2) rate +   u_phi
+    frq'  = frq +  rate + u_frq
+    rate' = rate
+
+where k is ``KAPPA``, the code chips per quarter carrier cycle (default 340,
+that is 1/6160), and ``u = (u_phi, u_frq)`` is the channel's aiding record:
+the inertial prediction of the carrier phase advance and frequency change over
+the epoch, relative to the replica. A channel without a valid aiding record
+uses ``u = 0`` and is counted in ``UNAIDED``. The covariance prediction is
+``P' = F P F' + Q`` with ``Q`` diagonal (``Q_AMP`` .. ``Q_RATE``). The
+products of two coefficients of F come from the broadcast table (`Broadcast
+operand`_).
+
+Measurement model
+-----------------
+
+The six updates use the sums in the order early I, early Q, prompt I,
+prompt Q, late I, late Q (update index 0 to 5). With the correlation offset
+``o = +1/2`` chip for early, 0 for prompt and ``-1/2`` for late, the model is
+
+::
+
+    u      = tau + o
+    R(u)   = 1 - |u|  for |u| < 1, else 0           (triangle correlation)
+    s(f)   = sinc(pi f/4) ~ 1 - c2 f^2 + c4 f^4      (frequency loss, |f| clamped to 2)
+    h_I    = amp R s cos(pi phi/2)
+    h_Q    = amp R s sin(pi phi/2)
+
+Each update is linearized at the predicted state x⁻. Because updates 1 to 5
+run at a state that the earlier updates have already corrected, update k uses
+the innovation
+
+::
+
+    nu_k = z_k - h_k(x⁻) - H_k (x - x⁻)
+
+The lanes keep ``d = x - x⁻`` for that term (review item R4). A test in
+``model/`` compares this sequential update against a floating-point batch
+update of all six measurements on the R4 case.
+
+The model unit
+--------------
+
+The model unit (``pfb_model``) computes the following from the captured
+predicted states ``amp, tau, phi, frq`` of a lane, with ``mul`` and
+saturating 24-bit additions and subtractions, in exactly this order.
+
+Linearization, once per channel::
+
+    q      = phi[22:21]                      quadrant, modulo one cycle
+    theta  = phi[20:0]                       angle within the quadrant (1.0 = pi/2)
+    (c0, s0) = CORDIC(theta)
+    (c, sn)  = (c0, s0), (-s0, c0), (-c0, -s0), (s0, -c0) for q = 0, 1, 2, 3
+    f      = sat(frq, -2.0, +2.0)
+    f2 = mul(f, f);  f4 = mul(f2, f2);  f3 = mul(f2, f)
+    s      = ONE - mul(C2, f2) + mul(C4, f4)
+    ds     = mul(FOUR_C4, f3) - mul(TWO_C2, f)
+    g  = mul(amp, s);  ad = mul(amp, ds)
+    gc = mul(g, c);    gs = mul(g, sn)
+    sc = mul(s, c);    ss = mul(s, sn)
+    adc = mul(ad, c);  ads = mul(ad, sn)
+    pgc = mul(HALF_PI, gc);  pgs = mul(HALF_PI, gs)
+
+with ``ONE = 2097152``, ``C2 = 215605``, ``C4 = 6650``, ``TWO_C2 = 431210``,
+``FOUR_C4 = 26599`` and ``HALF_PI = 3294199``. Additions are evaluated left to
+right, each saturated to 24 bits.
+
+The CORDIC runs in rotation mode for 20 iterations on 24-bit registers:
+``x = 1273502`` (the inverse gain), ``y = 0``, ``z = theta``; in iteration i,
+with ``d = +1`` when ``z >= 0`` and -1 otherwise,
+``x, y, z = x - d (y >>> i), y + d (x >>> i), z - d ATAN[i]``, where ``>>>``
+is an arithmetic shift and ATAN is, in quarter cycles of Q2.21::
+
+    1048576 619011 327068 166025 83335 41708 20859 10430 5215 2608
+    1304 652 326 163 81 41 20 10 5 3
+
+The result is ``c0 = x``, ``s0 = y``.
+
+Row of update k, for each lane::
+
+    u   = sat(tau + OFFSET[k])        OFFSET = +1048576 (early), 0 (prompt), -1048576 (late)
+    if |u| < ONE:  r = ONE - |u|,  dr = -1 if u >= 0 else +1
+    else:          r = 0,          dr = 0
+    I sums (k even):  h = mul(r, gc);  H_amp = mul(r, sc);  H_tau = dr * gc;  H_phi = -mul(r, pgs);  H_frq = mul(r, adc)
+    Q sums (k odd):   h = mul(r, gs);  H_amp = mul(r, ss);  H_tau = dr * gs;  H_phi =  mul(r, pgc);  H_frq = mul(r, ads)
+
+``dr * gc`` is a selection (gc, its saturated negation, or 0). The row has no
+``rate`` column, because the sums do not depend on the rate within an epoch.
+
+The reciprocal
+--------------
+
+``pfb_reciprocal`` turns each lane's innovation variance S into a mantissa y
+and a shift ``sh`` with ``1/S = y * 2^sh``:
+
+::
+
+    if S <= 0:  y = ONE, sh = 21, and the clamp is counted in RECIP_CLAMPED
+    else:
+        e   = position of the leading one of S (0 .. 22)
+        m   = (S << (22 - e)) >> 1            Q2.21, 1.0 <= m < 2.0
+        y   = SEED[m[20:16]]
+        2 times:  t = mul(m, y);  y = mul(y, sat(TWO - t))      TWO = 4194304
+        sh  = 21 - e
+
+SEED[i] is ``round(2^21 / (1 + (i + 0.5)/32))``::
+
+    2064888 2003250 1945184 1890391 1838599 1789570 1743087 1698959
+    1657009 1617081 1579032 1542733 1508064 1474920 1443201 1412818
+    1383688 1355735 1328888 1303085 1278264 1254371 1231355 1209169
+    1187768 1167111 1147160 1127880 1109237 1091201 1073742 1056833
+
+The gain ``K_i = PH'_i / S`` is one lane operation, ``rnd(PH'_i * y, 21 - sh)``.
+The reciprocal takes all L requests of a context in one cycle and writes all L
+results within 24 cycles.
+
+The C/N0 estimator
+------------------
+
+``pfb_cn0`` keeps two 32-bit averages for every channel in the noise bank:
+prompt power ``Pp`` and early-minus-late power ``Pn``. With the raw 20-bit sums::
+
+    p  = (IP^2 + QP^2) >> 10
+    n  = ((IE - IL)^2 + (QE - QL)^2) >> 10
+    new channel:   Pp = p,  Pn = n
+    otherwise:     Pp = Pp + ((p - Pp) >>> CN0_SHIFT),  Pn likewise
+
+With a one-chip early-late spacing the early and late noise are uncorrelated
+and their signals cancel near lock, so ``Pn`` estimates four times the noise
+variance of one arm. The measurement noise of every update, in z units, is
+
+::
+
+    t  = 2 MEAS_SHIFT - 9
+    R  = min(Pn << t, 2^23 - 1)  if t >= 0,  else  Pn >> -t
+    R  = max(R, 1)
+
+The C/N0 code, in steps of 0.5 dB-Hz, uses the signal power
+``Ps = Pp - (Pn >> 1)`` and a piecewise-linear logarithm
+``lg(v) = 64 e + (the six bits below the leading one)``, e being the position
+of the leading one::
+
+    if Ps <= 0 or (Pn >> 1) == 0:  code = 0
+    else:  code = sat(60 + (((lg(Ps) - lg(Pn >> 1)) * 1541 + 8192) >>> 14), 0, 255)
+
+That is 10 log10(Ps/(Pn/2)) + 30 dB-Hz for the 1 ms epoch. The
+piecewise-linear logarithm is within 0.26 dB of the true one.
+
+Lanes and the channel program
+=============================
+
+A lane (``pfb_lane``) executes one operation per cycle:
+
+::
+
+    product = A * B                       (48 bits, negated when neg)
+    first:  acc = sat(C * 2^21 + product, 48)
+    else:   acc = sat(acc + product, 48)
+    last:   result = rnd(acc, 21), or rnd(acc, 21 - sh) for a scaled operation
+
+The multiplier takes two pipeline stages, and the accumulate closes in one
+cycle, because the terms of one sum issue in consecutive cycles. Rounding has
+a stage of its own.
+
+Operand sources
+---------------
+
+=======  ====================================================================
+operand  sources
+=======  ====================================================================
+A        slice word X, slice word Y, half of the bank read register, 1.0
+B        slice word Y, broadcast operand, innovation register, 1/S mantissa
+C        zero, slice word X, slice word Y, half of the bank read register, R
+=======  ====================================================================
+
+A result can be written to a slice word, the innovation register, the
+reciprocal's input (S), and the covariance bank. Bank writes go in pairs: the
+even entry is latched and written together with the odd one, and the last
+entry (rate, rate) is written with a zero upper half.
+
+Register slice
+--------------
+
+Each lane holds two channel contexts. A context has 31 words of 24 bits and
+three registers (R, the innovation nu, and 1/S as mantissa and shift):
+
+=======  =============================================================
+words    contents
+=======  =============================================================
+0-4      state x (amp, tau, phi, frq, rate), x⁻ during the updates
+5-9      d = x - x⁻
+10-14    P H'; aiding u_phi and u_frq in words 10 and 11 during the prediction
+15-19    gain K
+20-23    Jacobian row (amp, tau, phi, frq)
+24       predicted measurement h
+25-30    measurements z of updates 0 to 5; variances of the result in 25-29
+=======  =============================================================
+
+The context takes 31 x 24 + 3 x 24 + 5 = 821 flops, so the slices of four
+lanes hold about 6,600 flops. This is more than the plan's 24 words a
+context because the six measurements and d stay in the slice. It is still far
+below the 1,150 bits a context that storing all six rows would take (review
+item R5).
+
+Covariance bank layout
+----------------------
+
+Bank b holds the channels with ``c mod L = b`` at word ``8 (c div L) + w``.
+The 15 upper-triangle entries, in row-major order
+(amp-amp, amp-tau, .., rate-rate), are packed two to a word, the even entry in
+bits 23:0 and the odd one in bits 47:24. Word 7 holds rate-rate and a zero.
+
+Program
+-------
+
+The program has 405 operations in 39 blocks: the state prediction (9), the
+covariance prediction (67), six updates of 54 (P H' 20, S 4, nu 5, K 5,
+d 5, P 15) and the final state (5). ``doc/program.rst`` lists every operation
+and is printed by ``python3 -m model.program``. The operations of a block
+issue in consecutive cycles. Before a block starts:
+
+- ``sync``: every earlier operation of the context has written back, bank
+  writes included,
+- ``wait row``: the model unit has written the row of this update,
+- ``wait r``: the C/N0 estimator has written R,
+- ``wait invs``: the reciprocal has written 1/S of this update.
+
+After the nu block has read its operands, the row words are free and the
+model unit may write the next row. The covariance prediction is done in
+place: an entry of P' needs only entries of P at or after it in row-major
+order, so no word is written before its last read.
+
+Broadcast operand
+-----------------
+
+======  ===========  =========================================
+code    name         value
+======  ===========  =========================================
+0       ONE          2097152
+1       MINUS_ONE    -2097152
+2       HALF         1048576
+3       QUARTER      524288
+4       KAPPA        KAPPA register
+5       KAPPA_HALF   KAPPA >>> 1
+6       KAPPA_QUAR   KAPPA >>> 2
+7       KAPPA_SQ     mul(KAPPA, KAPPA)
+8       KAPPA_SQ_H   KAPPA_SQ >>> 1
+9       KAPPA_SQ_Q   KAPPA_SQ >>> 2
+10-14   Q_AMP ..     Q registers
+        Q_RATE
+15      ZERO         0
+======  ===========  =========================================
+
+The broadcast word and the operation are registered at the sequencer and
+again at each lane pair, so every lane sees them with the same latency.
+
+Contexts and issue
+==================
+
+Each lane has two contexts, and all lanes run the same operation in the same
+cycle, each on its own channel. A *slot* is the pair of one context index and
+the L channels that it holds. The sequencer issues from one slot at a time:
+a block runs to its end, and at a block boundary the sequencer picks, of the
+slots whose next block may start, the one that started its channels first.
+A lane whose queue had no record for the slot runs masked: its bank, state,
+noise and result writes are suppressed.
+
+A bank read and a bank write never share a cycle. Bank writes take the port
+in the cycle that their write-back reaches the macro, and an operation that
+needs a read in that cycle waits one cycle.
+
+Starting a slot
+---------------
+
+A free slot starts when every lane has a startable record, or when the oldest
+waiting record has waited 32 cycles and some lane has one. A record is
+startable when it is at the head of its lane's queue and its channel is not in
+flight in the other slot of that lane (review item R12). Without the time-out
+a queue that filled with records of one lane would hold ``meas_ready`` low
+forever while the other queues stayed empty.
+
+To start, the sequencer, for each lane with a record: pops the record, reads
+the channel's aiding word and clears its aiding-valid flag, reads the state
+(or takes the initial state for a channel whose channel-valid flag is clear),
+hands the sums and the noise word to the C/N0 estimator, and writes x, d = 0,
+u and the six z into the slice. A channel whose channel-valid flag is clear
+starts from ``x = (X0_AMP, 0, 0, 0, 0)`` and
+``P = diag(P0_AMP .. P0_RATE)``. Its initial covariance comes from the
+configuration in place of the bank's read data, so no bank write is needed.
+
+Retiring a slot
+---------------
+
+After the final-state block has written back, the result port reads each
+unmasked lane's state and variances from the slice, sends two beats for each
+lane in lane order, writes the state back to the state bank and sets the
+channel-valid flag. The slot is free once every beat has been accepted, so
+``res_ready`` held low stalls only that slot.
+
+Memories
+========
+
+========================  =================================  ==================================================
+instance                  macro                              contents
+========================  =================================  ==================================================
+``u_meas_buf``            RM_IHPSG13_1P_256x64_c2_bm_bist    words 0-127 aiding records by channel; words
+                                                             128-255 four lane queues of 16 records
+``u_state``               RM_IHPSG13_1P_256x64_c2_bm_bist    state of channel c in words 2c and 2c+1
+``u_noise``               RM_IHPSG13_1P_256x64_c2_bm_bist    ``{Pp, Pn}`` of channel c in word c
+``u_cov0`` .. ``u_cov3``  RM_IHPSG13_1P_256x48_c2_bm_bist    covariances of the channels of lane b
+========================  =================================  ==================================================
+
+The noise bank needs one word a channel, not the plan's two. Words 128 to 255
+of the noise bank are not used.
+
+A queue record of lane l, entry e, sits at words ``128 + 32 l + 2 e`` (bits
+126:63 of ``meas_data``) and the next word (``{0, meas_data[62:0]}``). The
+state words are ``{amp, tau, phi[23:8]}`` and ``{phi[7:0], frq, rate, 8'b0}``.
+
+Every macro's read data is registered in a row of flops along its pin edge,
+and nothing else loads ``A_DOUT``. ``A_DLY`` is tied high.
+
+The buffer has one port. The sequencer's reads take priority over the
+intake's writes, and the intake holds its record meanwhile (review item R1).
+A record takes two writes, so the intake accepts at most one record every two
+cycles.
+
+Throughput and the dump-to-result window
+========================================
+
+The window runs from the first accepted measurement of an epoch to the last
+result beat. Each lane runs 32 channels in its two contexts, and a channel
+takes 405 issue cycles, so 128 channels need at least 32 x 405 = 12,960
+cycles of issue at L = 4. The blocks' waits for write-back, the model unit
+and the reciprocal are covered by the other context most of the time. The
+schedule model in ``model/schedule.py`` reports the window with the buffer
+port, the shared units' bursts and the result port, for measurements in
+ascending channel order at full input rate and ``res_ready`` high. The bound
+of 14,700 cycles holds for that order and, more generally, when no lane is
+more than 16 records ahead of another.
+
+Clocks, resets and modes
+========================
+
+=========  ======  ========  ==========================================
+clock      port    period    domain
+=========  ======  ========  ==========================================
+clk        clk     6.788 ns  everything except the register file
+cfg_clk    cfg_clk 20 ns     register file and its side of the crossing
+=========  ======  ========  ==========================================
+
+The two clocks are asynchronous. The configuration is held in ``cfg_clk``
+registers and crosses by a four-phase request and acknowledge, each through a
+two-flop synchronizer. The compute side copies the set only while it is
+quiet: no channel in flight, no record queued, and ``meas_valid`` low for the
+last 64 cycles. An epoch therefore sees one configuration (review item R8).
+Status counters cross back the same way.
+
+Each domain has its own reset, asserted asynchronously and released through a
+two-flop synchronizer (``pfb_reset_sync``), and each side receives the other's
+reset through a synchronizer. A compute reset clears the contexts, the queue
+pointers, the channel-valid and aiding-valid flags and the result port, so
+every channel starts from the configuration at its next measurement and no
+torn state in the SRAMs is used (review item R9). After either reset, the
+whole configuration is copied once, and ``meas_ready`` and ``aid_ready`` stay
+low until that copy has landed. The flops that drive the macros' enables take
+their reset assertion synchronized to ``clk``, so a reset never cuts a write
+inside the macro's setup window.
+
+In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks
+run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses
+the reset synchronizers. ``scan_en`` holds every macro's ``A_MEN`` and
+``A_BIST_MEN`` low. Eight scan chains, seven on ``clk`` and one on
+``cfg_clk``, are stitched after placement. Clock gates (``sg13g2_slgcp_1``
+behind ``pfb_clock_gate``, test enable on ``scan_en``) cover each lane's
+slice contexts, the model unit, the reciprocal, the C/N0 estimator, the
+result registers and the register file.
+
+BIST
+----
+
+While ``bist_en`` is high, the ready outputs and ``res_valid`` are low, and
+the sequencer, contexts, queue pointers, result port and both sets of flags
+are held as after a compute reset. They are released only once every macro is
+back in functional mode, so BIST patterns are never taken for records, states
+or aiding (review item R10). The wrappers force ``A_MEN`` and ``A_BIST_MEN``
+low for one cycle on each side of a change of ``A_BIST_EN``.
+
+Floorplan
+=========
+
+The outline is an L whose bounding box is 1.3 times as wide as it is tall,
+with the correlator bank's notch at the top right (35% of the width, 40% of
+the height). The core is the die inset by 10 um, and the starting
+utilization is 52% of the L-shaped core.
+
+The four covariance banks fill the leg under the notch in two pairs,
+east-aligned against the core's right edge. In each pair the lower bank is
+mirrored so that both pin edges face one channel with 80 um of rows between
+the 20 um halos. Lanes 0 and 1 sit at the mouth of the lower channel and
+lanes 2 and 3 at the upper one. The state bank lies along the bottom edge at
+the west end with its pins facing north, next to the result port. The
+measurement buffer lies above the notch's inner corner with its pins facing
+south. The noise bank lies along the top edge at the west end with the C/N0
+estimator under it. The register file, the crossing and the BIST registers
+sit by the left edge.
+
+Clock tree
+----------
+
+One tree serves ``clk`` and a small one ``cfg_clk``. The macros' clock pins
+lead their channel registers by a designed skew of about 1 ns at the slow
+corner, so that the SRAM inputs' hold of up to 1.25 ns needs few delay cells
+(review item R6).
+
+Size
+====
+
+The first synthesis gives the cell counts in ``runs/``; the flop estimate
+above follows the slice word map.
