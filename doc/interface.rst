@@ -10,45 +10,45 @@ ready output comes from a flop.
 Ports
 =====
 
-=================  =====  =======  =========================================================
-port               dir    clock    meaning
-=================  =====  =======  =========================================================
-``clk``            in              compute clock, 147.312 MHz
-``rst_n``          in              compute reset, active low, asynchronous assertion
-``cfg_clk``        in              register clock, 50 MHz, asynchronous to ``clk``
-``cfg_rst_n``      in              register reset, active low, asynchronous assertion
-``meas_valid``     in     clk      a measurement record is offered
-``meas_ready``     out    clk      the record is taken
-``meas_data``      in     clk      [126:120] channel, [119:100] IE, [99:80] QE, [79:60] IP,
-                                   [59:40] QP, [39:20] IL, [19:0] QL (signed sums)
-``aid_valid``      in     clk      an aiding record is offered
-``aid_ready``      out    clk      the record is taken
-``aid_data``       in     clk      [63:57] channel, [56] restart, [55:48] ignored,
-                                   [47:24] u_phi, [23:0] u_frq (Q2.21)
-``res_valid``      out    clk      a result beat is offered
-``res_ready``      in     clk      the beat is taken
-``res_last``       out    clk      high on the second beat of a result
-``res_data``       out    clk      result beat, see `Results`_
-``reg_req``        in     cfg_clk  register request, held until ``reg_ack`` rises
-``reg_we``         in     cfg_clk  1 for a write
-``reg_addr``       in     cfg_clk  byte address, [1:0] ignored
-``reg_wdata``      in     cfg_clk  write data
-``reg_ack``        out    cfg_clk  request done, held until ``reg_req`` falls
-``reg_rdata``      out    cfg_clk  read data, valid while ``reg_ack`` is high
-``bist_en``        in     clk      BIST mode
-``bist_sel``       in     clk      macro: 0 buffer, 1 state, 2 noise, 3-6 covariance bank 0-3
-``bist_men``       in     clk      macro enable
-``bist_wen``       in     clk      write enable
-``bist_ren``       in     clk      read enable
-``bist_addr``      in     clk      word address
-``bist_din``       in     clk      write data (bits 47:0 for a covariance bank)
-``bist_bm``        in     clk      bit mask, 1 writes the bit
-``bist_dout``      out    clk      read data
-``test_mode``      in              0 in functional mode, 1 in scan
-``scan_en``        in              scan shift enable
-``scan_in``        in              scan chain inputs
-``scan_out``       out             scan chain outputs, 0 until the chains are stitched
-=================  =====  =======  =========================================================
+=====================  =====  =======  =========================================================
+port                   dir    clock    meaning
+=====================  =====  =======  =========================================================
+``clk``                in              compute clock, 147.312 MHz
+``rst_n``              in              compute reset, active low, asynchronous assertion
+``cfg_clk``            in              register clock, 50 MHz, asynchronous to ``clk``
+``cfg_rst_n``          in              register reset, active low, asynchronous assertion
+``meas_valid``         in     clk      a measurement record is offered
+``meas_ready``         out    clk      the record is taken
+``meas_data[126:0]``   in     clk      [126:120] channel, [119:100] IE, [99:80] QE, [79:60] IP,
+                                       [59:40] QP, [39:20] IL, [19:0] QL (signed sums)
+``aid_valid``          in     clk      an aiding record is offered
+``aid_ready``          out    clk      the record is taken
+``aid_data[63:0]``     in     clk      [63:57] channel, [56] restart, [55:48] ignored,
+                                       [47:24] u_phi, [23:0] u_frq (Q2.21)
+``res_valid``          out    clk      a result beat is offered
+``res_ready``          in     clk      the beat is taken
+``res_last``           out    clk      high on the second beat of a result
+``res_data[127:0]``    out    clk      result beat, see `Results`_
+``reg_req``            in     cfg_clk  register request, held until ``reg_ack`` rises
+``reg_we``             in     cfg_clk  1 for a write
+``reg_addr[11:0]``     in     cfg_clk  byte address, [1:0] ignored
+``reg_wdata[31:0]``    in     cfg_clk  write data
+``reg_ack``            out    cfg_clk  request done, held until ``reg_req`` falls
+``reg_rdata[31:0]``    out    cfg_clk  read data, valid while ``reg_ack`` is high
+``bist_en``            in     clk      BIST mode
+``bist_sel[2:0]``      in     clk      macro: 0 buffer, 1 state, 2 noise, 3-6 covariance bank 0-3
+``bist_men``           in     clk      macro enable
+``bist_wen``           in     clk      write enable
+``bist_ren``           in     clk      read enable
+``bist_addr[7:0]``     in     clk      word address
+``bist_din[63:0]``     in     clk      write data (bits 47:0 for a covariance bank)
+``bist_bm[63:0]``      in     clk      bit mask, 1 writes the bit
+``bist_dout[63:0]``    out    clk      read data
+``test_mode``          in              0 in functional mode, 1 in scan
+``scan_en``            in              scan shift enable
+``scan_in[7:0]``       in              scan chain inputs
+``scan_out[7:0]``      out             scan chain outputs, 0 until the chains are stitched
+=====================  =====  =======  =========================================================
 
 The testbench drives inputs away from the active clock edge. Port budgets
 and edges are in ``doc/spec.rst``.
@@ -127,7 +127,9 @@ Writes go to the register file at once and never wait for the compute
 domain. The file sends its whole set across whenever it differs from the last
 set sent. The compute side applies it at the next quiet point (no channel in
 flight, no record queued and ``meas_valid`` low for 64 cycles), so a write
-during an epoch takes effect for the next epoch. A write during a compute
+during an epoch takes effect for the next epoch. After either reset the first
+set is applied as soon as no channel is in flight and no record is queued,
+whatever ``meas_valid`` does. A write during a compute
 reset is kept and applied after that reset.
 
 =======  ==============  =====  ==========  ==============================================

@@ -1,6 +1,6 @@
-=====================================
+======================================
 PFB channel prefilter bank: the design
-=====================================
+======================================
 
 The prefilter bank (PFB) runs a five-state extended Kalman prefilter for every
 GNSS tracking channel once per 1 ms code epoch. For each channel it takes the
@@ -104,7 +104,7 @@ The prediction uses ``x' = F x + G u`` with
     rate' = rate
 
 where k is ``KAPPA``, the code chips per quarter carrier cycle (default 340,
-that is 1/6160), and ``u = (u_phi, u_frq)`` is the channel's aiding record:
+about 1/6168; the exact ratio is 1/6160), and ``u = (u_phi, u_frq)`` is the channel's aiding record:
 the inertial prediction of the carrier phase advance and frequency change over
 the epoch, relative to the replica. A channel without a valid aiding record
 uses ``u = 0`` and is counted in ``UNAIDED``. The covariance prediction is
@@ -123,7 +123,7 @@ prompt Q, late I, late Q (update index 0 to 5). With the correlation offset
 
     u      = tau + o
     R(u)   = 1 - |u|  for |u| < 1, else 0           (triangle correlation)
-    s(f)   = sinc(pi f/4) ~ 1 - c2 f^2 + c4 f^4      (frequency loss, |f| clamped to 2)
+    s(f)   = sinc(pi f/4) ~ 1 - c2 f^2 + c4 f^4      (frequency loss, |f| clamped to 1)
     h_I    = amp R s cos(pi phi/2)
     h_Q    = amp R s sin(pi phi/2)
 
@@ -152,7 +152,7 @@ Linearization, once per channel::
     theta  = phi[20:0]                       angle within the quadrant (1.0 = pi/2)
     (c0, s0) = CORDIC(theta)
     (c, sn)  = (c0, s0), (-s0, c0), (-c0, -s0), (s0, -c0) for q = 0, 1, 2, 3
-    f      = sat(frq, -2.0, +2.0)
+    f      = sat(frq, -1.0, +1.0)
     f2 = mul(f, f);  f4 = mul(f2, f2);  f3 = mul(f2, f)
     s      = ONE - mul(C2, f2) + mul(C4, f4)
     ds     = mul(FOUR_C4, f3) - mul(TWO_C2, f)
@@ -161,6 +161,9 @@ Linearization, once per channel::
     sc = mul(s, c);    ss = mul(s, sn)
     adc = mul(ad, c);  ads = mul(ad, sn)
     pgc = mul(HALF_PI, gc);  pgs = mul(HALF_PI, gs)
+
+The clamp at one quarter cycle per epoch (250 Hz) keeps ``f^4`` inside the
+number format. Beyond it the linearization no longer holds in any case.
 
 with ``ONE = 2097152``, ``C2 = 215605``, ``C4 = 6650``, ``TWO_C2 = 431210``,
 ``FOUR_C4 = 26599`` and ``HALF_PI = 3294199``. Additions are evaluated left to
@@ -321,7 +324,9 @@ and is printed by ``python3 -m model.program``. The operations of a block
 issue in consecutive cycles. Before a block starts:
 
 - ``sync``: every earlier operation of the context has written back, bank
-  writes included,
+  writes included. A block whose first operation reads the bank also waits
+  until that read, made two cycles ahead, comes after the context's last bank
+  write,
 - ``wait row``: the model unit has written the row of this update,
 - ``wait r``: the C/N0 estimator has written R,
 - ``wait invs``: the reciprocal has written 1/S of this update.
@@ -455,6 +460,9 @@ registers and crosses by a four-phase request and acknowledge, each through a
 two-flop synchronizer. The compute side copies the set only while it is
 quiet: no channel in flight, no record queued, and ``meas_valid`` low for the
 last 64 cycles. An epoch therefore sees one configuration (review item R8).
+The first copy after either reset needs only the first two conditions,
+because the ready outputs are low until it lands and a sender that is already
+waiting cannot lower ``meas_valid``.
 Status counters cross back the same way.
 
 Each domain has its own reset, asserted asynchronously and released through a
