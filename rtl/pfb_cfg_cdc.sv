@@ -1,0 +1,173 @@
+// Configuration crossing from cfg_clk into clk, and status counters back.
+//
+// The configuration side copies the register set into a hold register and
+// raises a request, which stays up until the compute side, once quiet, has
+// taken the set and acknowledged. Both sides return to idle before the next
+// set. The status counters cross the other way in a loop of the same
+// four-phase handshake, and every held word is read only behind a synchronizer.
+module pfb_cfg_cdc
+  import pfb_pkg::*;
+(
+  input  logic cfg_clk,
+  input  logic cfg_rst_n,
+  input  logic clk,
+  input  logic rst_n,
+
+  input  pfb_cfg_t cfg_set,
+  output pfb_status_t cfg_status,
+
+  input  logic quiet,
+  output pfb_cfg_t cfg,
+  output logic cfg_landed,
+  output logic landed_pulse,
+  input  pfb_status_t status
+);
+
+  // Configuration, cfg side
+  logic send_req;
+  logic send_ack_sync;
+  logic need_sync;
+  logic resend;
+  logic send;
+  pfb_cfg_t sent;
+
+  // The compute side asks for a set for as long as none has landed. That
+  // level outlasts any compute reset, however short, so no reset is missed.
+  logic need;
+
+  pfb_sync #(.WIDTH(1)) u_need_sync (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d(need),
+    .q(need_sync)
+  );
+
+  logic send_ack;
+
+  pfb_sync #(.WIDTH(1)) u_send_ack_sync (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d(send_ack),
+    .q(send_ack_sync)
+  );
+
+  assign send = ~send_req & ~send_ack_sync & (resend | need_sync | (cfg_set != sent));
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      send_req <= 1'b0;
+      resend <= 1'b1;
+      sent <= '0;
+    end else if (send) begin
+      send_req <= 1'b1;
+      resend <= 1'b0;
+      sent <= cfg_set;
+    end else if (send_ack_sync) begin
+      send_req <= 1'b0;
+    end
+  end
+
+  // Configuration, compute side
+  logic send_req_sync;
+  logic cfg_alive;
+  logic applied;
+  logic apply;
+
+  pfb_sync #(.WIDTH(1)) u_send_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(send_req),
+    .q(send_req_sync)
+  );
+
+  pfb_sync #(.WIDTH(1)) u_cfg_reset_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(cfg_rst_n),
+    .q(cfg_alive)
+  );
+
+  assign apply = send_req_sync & ~applied & quiet & cfg_alive;
+  assign need = ~cfg_landed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg <= '0;
+    end else if (apply) begin
+      cfg <= sent;
+    end
+  end
+
+  // The acknowledge follows the apply by a cycle, so need has fallen before
+  // the configuration side can see the handshake end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      applied <= 1'b0;
+      send_ack <= 1'b0;
+      cfg_landed <= 1'b0;
+      landed_pulse <= 1'b0;
+    end else begin
+      landed_pulse <= apply;
+      if (!send_req_sync) begin
+        applied <= 1'b0;
+        send_ack <= 1'b0;
+      end else begin
+        applied <= applied | apply;
+        send_ack <= applied;
+      end
+      if (!cfg_alive) begin
+        cfg_landed <= 1'b0;
+      end else if (apply) begin
+        cfg_landed <= 1'b1;
+      end
+    end
+  end
+
+  // Status, compute side: sample the counters as the request rises
+  logic status_req;
+  logic status_ack_sync;
+  pfb_status_t status_hold;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_req <= 1'b0;
+      status_hold <= '0;
+    end else if (!status_req && !status_ack_sync) begin
+      status_req <= 1'b1;
+      status_hold <= status;
+    end else if (status_req && status_ack_sync) begin
+      status_req <= 1'b0;
+    end
+  end
+
+  // Status, cfg side
+  logic status_req_sync;
+  logic status_ack;
+
+  pfb_sync #(.WIDTH(1)) u_status_req_sync (
+    .clk(cfg_clk),
+    .rst_n(cfg_rst_n),
+    .d(status_req),
+    .q(status_req_sync)
+  );
+
+  pfb_sync #(.WIDTH(1)) u_status_ack_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(status_ack),
+    .q(status_ack_sync)
+  );
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      status_ack <= 1'b0;
+      cfg_status <= '0;
+    end else if (status_req_sync && !status_ack) begin
+      status_ack <= 1'b1;
+      cfg_status <= status_hold;
+    end else if (!status_req_sync && status_ack) begin
+      status_ack <= 1'b0;
+    end
+  end
+
+endmodule
