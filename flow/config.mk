@@ -1,0 +1,60 @@
+# Flow settings of pfb, by stage
+
+# Design
+export DESIGN_NAME = pfb
+export PLATFORM = ihp-sg13g2
+export LANES ?= 4
+export RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export SDC_FILE = flow/pfb.sdc
+export THREADS ?= 4
+
+# Kit, as the platform of the open flow gives it, which sign-off reads too
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_MACROS = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+export SRAM_LEFS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)
+export STDCELL_SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export STDCELL_FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+export SRAM_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export SRAM_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export SITE = CoreSite
+export RC_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# Synthesis
+# Clock gates, lockup latches and scan flops come only from the RTL and the
+# scan scripts. The platform bars dfrbp_2 and sighold.
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dllrq_1 sg13g2_dfrbp_2 sg13g2_sdf*
+
+# Floorplan
+export DIE_ASPECT = 1.3
+export NOTCH_WIDTH = 0.35
+export NOTCH_HEIGHT = 0.40
+export CORE_MARGIN = 10
+export CORE_UTILIZATION = 52
+export MACRO_HALO = 20
+export BANK_CHANNEL = 80
+export READ_STRIP = 15.12
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export PIN_LAYER_HORIZONTAL = Metal3
+export PIN_LAYER_VERTICAL = Metal4
+
+# Power grid
+export GRID_TM1_WIDTH = 4.0
+export GRID_TM1_PITCH = 100.0
+
+# Scan
+# Every flop but the synchronizers' first stages becomes its scan twin.
+export SCAN_CELLS = sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 \
+	sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+export SCAN_SKIP = \.meta(\\?\[[0-9]+\\?\])?[$$]
+export SCAN_CHAINS_CLK = 7
+export SCAN_CHAINS_CFG_CLK = 1
+
+# Placement
+export PLACE_DENSITY = 0.60
+
+# Reports
+export ACCUMULATOR_PATTERN = ^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.acc\\?\[

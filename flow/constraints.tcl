@@ -1,0 +1,5 @@
+# Constraints, wire values and cell choice for the layout steps
+
+read_sdc $::env(SDC_FILE)
+source $::env(RC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)
