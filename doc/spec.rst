@@ -236,7 +236,7 @@ variance of one arm. The measurement noise of every update, in z units, is
 ::
 
     t  = 2 MEAS_SHIFT - 9
-    R  = min(Pn << t, 2^23 - 1)  if t >= 0,  else  Pn >> -t
+    R  = min(Pn << t, 2^23 - 1)  if t >= 0,  else  min(Pn >> -t, 2^23 - 1)
     R  = max(R, 1)
 
 The C/N0 code, in steps of 0.5 dB-Hz, uses the signal power
@@ -318,20 +318,25 @@ Program
 -------
 
 The program has 405 operations in 39 blocks: the state prediction (9), the
-covariance prediction (67), six updates of 54 (P H' 20, S 4, nu 5, K 5,
-d 5, P 15) and the final state (5). ``doc/program.rst`` lists every operation
+covariance prediction (67), six updates of 54 (P H' 20, nu 5, S 4, K 5,
+P 15, d 5) and the final state (5). ``doc/program.rst`` lists every operation
 and is printed by ``python3 -m model.program``. The operations of a block
 issue in consecutive cycles. Before a block starts:
 
-- ``sync``: every earlier operation of the context has written back, bank
-  writes included. A block whose first operation reads the bank also waits
-  until that read, made two cycles ahead, comes after the context's last bank
-  write,
+- ``gap``: at least this many cycles have passed since the context's last
+  operation. ``model/program.py`` derives each gap from the block's reads: a
+  slice word or register can be read six cycles after the operation that
+  writes it, and a bank word nine cycles after (its read is made two cycles
+  ahead of its operation, and the write reaches the macro six cycles after).
+  Operations of the other slot and waits only stretch the schedule, so a gap
+  found for back-to-back issue holds in every case. With the update's blocks
+  in the order P H', nu, S, K, P, d, every gap is one cycle (no wait) except
+  two before the P block and before the final state,
 - ``wait row``: the model unit has written the row of this update,
 - ``wait r``: the C/N0 estimator has written R,
 - ``wait invs``: the reciprocal has written 1/S of this update.
 
-After the nu block has read its operands, the row words are free and the
+After the S block has read its operands, the row words are free and the
 model unit may write the next row. The covariance prediction is done in
 place: an entry of P' needs only entries of P at or after it in row-major
 order, so no word is written before its last read.

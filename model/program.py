@@ -102,7 +102,7 @@ class Op:
 class Block:
     name: str
     ops: list = field(default_factory=list)
-    sync: int = 0            # wait until every earlier op of the context has written back
+    gap: int = 0             # cycles from the context's last earlier op to this block's first, at least
     wait: str = ""           # "", "row", "r", "invs"
     row_done: int = 0        # after issue, the Jacobian row and prediction words are free
 
@@ -167,7 +167,7 @@ def covariance_prediction():
 def update_blocks(k, final):
     blocks = []
 
-    ph = Block("ph", sync=1, wait="row")
+    ph = Block("ph", wait="row")
     loaded = None
     for i in range(5):
         for j in range(4):
@@ -183,31 +183,28 @@ def update_blocks(k, final):
             ph.ops.append(op)
     blocks.append(ph)
 
-    s = Block("s", sync=1, wait="r")
+    s = Block("s", wait="r", row_done=1)
     for j in range(4):
         s.ops.append(Op(first=int(j == 0), last=int(j == 3), c=C_R if j == 0 else C_ZERO, a=A_X, xa=W_PH + j,
                         b=B_Y, ya=W_H + j, ws=int(j == 3), note=f"S: H{j} PH{j}" + (" + R" if j == 0 else "")))
-    blocks.append(s)
-
-    nu = Block("nu", row_done=1)
+    nu = Block("nu")
     nu.ops.append(Op(first=1, last=0, c=C_X, xa=W_Z + k, a=A_Y, ya=W_HPRED, b=B_BCAST, bc=BC_MINUS_ONE,
                      note=f"z{k} - h"))
     for j in range(4):
         nu.ops.append(Op(first=0, last=int(j == 3), a=A_X, xa=W_D + j, b=B_Y, ya=W_H + j, neg=1,
                          wnu=int(j == 3), note=f"- H{j} d{j}"))
     blocks.append(nu)
+    blocks.append(s)
 
     kb = Block("k", wait="invs")
     for i in range(5):
         kb.ops.append(Op(a=A_X, xa=W_PH + i, b=B_INVS, scaled=1, wslice=1, wa=W_K + i, note=f"K{i} = PH{i} / S"))
     blocks.append(kb)
 
-    d = Block("d", sync=1)
+    d = Block("d")
     for i in range(5):
         d.ops.append(Op(c=C_X, xa=W_D + i, a=A_Y, ya=W_K + i, b=B_NU, wslice=1, wa=W_D + i,
                         note=f"d{i} + K{i} nu"))
-    blocks.append(d)
-
     p = Block("p")
     for e, (i, j) in enumerate(ENTRIES):
         op = Op(c=C_BANK, word=e // 2, half=e % 2, a=A_X, xa=W_K + i, b=B_Y, ya=W_PH + j, neg=1,
@@ -223,15 +220,71 @@ def update_blocks(k, final):
             op.wa = W_VAR + i
         p.ops.append(op)
     blocks.append(p)
+    blocks.append(d)
     return blocks
 
 
 def final_state():
-    b = Block("xfinal", sync=1)
+    b = Block("xfinal")
     for i in range(5):
         b.ops.append(Op(c=C_X, xa=W_X + i, a=A_Y, ya=W_D + i, b=B_BCAST, bc=BC_ONE, wslice=1, wa=W_X + i,
                         note=f"x{i} + d{i}"))
     return b
+
+
+# Lane latencies, counted from the cycle in which an op is in stage I: a
+# result can be read by an op six cycles later, and a bank word that an op
+# writes can be read (two cycles ahead of its op) by an op nine cycles later.
+SLICE_LATENCY = 6
+BANK_LATENCY = 9
+
+
+def sources(op):
+    """Slice words and registers that an op reads."""
+    read = set()
+    if op.a == A_X or op.c == C_X:
+        read.add(("slice", op.xa))
+    if op.a == A_Y or op.b == B_Y or op.c == C_Y:
+        read.add(("slice", op.ya))
+    if op.b == B_NU:
+        read.add(("nu",))
+    if op.a == A_BANK or op.c == C_BANK:
+        read.add(("bank", op.word))
+    return read
+
+
+def results(op):
+    """Slice words, registers and bank words that an op writes, with their latencies."""
+    written = []
+    if op.wslice:
+        written.append((("slice", op.wa), SLICE_LATENCY))
+    if op.wnu:
+        written.append((("nu",), SLICE_LATENCY))
+    if op.wbank in (BW_WRITE, BW_WRITE_ZERO_HI):
+        written.append((("bank", op.word), BANK_LATENCY))
+    return written
+
+
+def set_gaps(blocks):
+    """Give each block the least gap after the context's previous op that its
+    reads need, assuming the context's ops issue back to back. Ops of the
+    other context and waits only stretch the schedule, so the gaps hold."""
+    ready = {}
+    time = 0
+    last = None
+    for blk in blocks:
+        earliest = time
+        for n, op in enumerate(blk.ops):
+            for source in sources(op):
+                earliest = max(earliest, ready.get(source, 0) - n)
+        blk.gap = 0 if last is None else max(0, earliest - last)
+        start = max(time, earliest)
+        for n, op in enumerate(blk.ops):
+            for target, latency in results(op):
+                ready[target] = start + n + latency
+        time = start + len(blk.ops)
+        last = time - 1
+    return blocks
 
 
 def program():
@@ -241,7 +294,7 @@ def program():
             blk.name = f"{blk.name}{k}"
             blocks.append(blk)
     blocks.append(final_state())
-    return blocks
+    return set_gaps(blocks)
 
 
 def op_count():
@@ -257,8 +310,8 @@ def listing():
     pc = 0
     for blk in program():
         flags = []
-        if blk.sync:
-            flags.append("sync")
+        if blk.gap:
+            flags.append(f"gap {blk.gap}")
         if blk.wait:
             flags.append("wait " + blk.wait)
         if blk.row_done:

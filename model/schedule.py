@@ -14,11 +14,8 @@ assumes the following, where the specification leaves timing open:
   hidden under the buffer reads.
 - A record waits for the time-out from the cycle in which its second word is
   written.
-- ``sync`` waits until the last result of the context is written to the slice
-  (``WB_DELAY`` + 1 cycles after issue) and its last bank write has been
-  presented (``BANK_WRITE_DELAY`` + 1). A block that opens with a bank read
-  also waits until that read, ``RD_LEAD`` cycles ahead of the operation,
-  comes after the last bank write.
+- A block waits until its gap has passed since the context's last
+  operation (the gaps of ``model/program.py``).
 - A bank read that would share a cycle with a bank write of either context
   delays its operation by one cycle.
 - The model unit linearizes the lanes of a slot in turn (``LIN_CYCLES`` each)
@@ -47,13 +44,13 @@ QUEUE_DEPTH = 16
 START_TIMEOUT = 32
 READS_PER_LANE = 3
 START_SETUP = 3
-CN0_CYCLES = 4
+CN0_CYCLES = 15
 WB_DELAY = 5
 BANK_WRITE_DELAY = 6
 RD_LEAD = 2
-RECIP_LATENCY = 24
-LIN_CYCLES = 40
-ROW_CYCLES = 4
+RECIP_LATENCY = 21
+LIN_CYCLES = 19
+ROW_CYCLES = 7
 RESULT_SETUP = 2
 CONTEXTS = 2
 WINDOW_LIMIT = 14700
@@ -215,14 +212,10 @@ class Schedule:
         if slot.state != "running" or cycle < slot.ready:
             return "start"
         block = self.blocks[slot.block]
-        if block.sync:
-            done = max(slot.last_issue + WB_DELAY + 1, slot.last_bank_write + 1)
-            if block.ops[0].bank_read:
-                done = max(done, slot.last_bank_write + RD_LEAD + 1)
-            if cycle < done:
-                return "sync"
+        if slot.last_issue >= 0 and cycle < slot.last_issue + block.gap:
+            return "gap"
         if block.wait == "row":
-            update = int(block.name[2:])
+            update = int(block.name.rstrip("0123456789") and block.name[len(block.name.rstrip("0123456789")):])
             if update not in slot.rows or cycle < slot.rows[update]:
                 return "row"
         if block.wait == "r" and cycle < slot.r_ready:
@@ -278,7 +271,7 @@ class Schedule:
             return
         self.current = None
         if block.row_done:
-            update = int(block.name[2:])
+            update = int(block.name.rstrip("0123456789") and block.name[len(block.name.rstrip("0123456789")):])
             if update + 1 < 6:
                 self.row_jobs.append(Job("row", slot, update + 1, self.lanes, cycle + 1))
         slot.op = 0

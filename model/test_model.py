@@ -204,28 +204,22 @@ def test_bank_writes_pair_the_entries():
         assert written in ([], list(range(8)))
 
 
-def test_no_hazards_between_syncs():
-    # a slice result can be read WB_DELAY + 1 operations later, a bank word BANK_WRITE_DELAY + RD_LEAD + 1 later
-    slice_written, bank_written = {}, {}
-    index = 0
+def test_gaps_cover_hazards():
+    # with each block's gap and back-to-back issue, a slice result is read at
+    # least six operations after its op and a bank word nine after
+    written = {}
+    time = -1
     for block in prog.program():
-        if block.sync:
-            slice_written, bank_written = {}, {}
-        for op in block.ops:
-            reads = []
-            if op.a == prog.A_X or op.c == prog.C_X:
-                reads.append(op.xa)
-            if op.a == prog.A_Y or op.b == prog.B_Y or op.c == prog.C_Y:
-                reads.append(op.ya)
-            for address in reads:
-                assert index - slice_written.get(address, -99) > 5, f"{block.name}: {op.note} reads word {address}"
-            if op.bank_read:
-                assert index - bank_written.get(op.word, -99) > 8, f"{block.name}: {op.note} reads word {op.word}"
-            if op.last and op.wslice:
-                slice_written[op.wa] = index
-            if op.wbank in (prog.BW_WRITE, prog.BW_WRITE_ZERO_HI):
-                bank_written[op.word] = index
-            index += 1
+        time += block.gap if time >= 0 else 1
+        for n, op in enumerate(block.ops):
+            now = time + n
+            for source in prog.sources(op):
+                if source in written:
+                    latency = prog.BANK_LATENCY if source[0] == "bank" else prog.SLICE_LATENCY
+                    assert now - written[source] >= latency, f"{block.name}: {op.note} reads {source}"
+            for target, _ in prog.results(op):
+                written[target] = now
+        time += len(block.ops) - 1
 
 
 # channel filter against floating point

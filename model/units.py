@@ -141,7 +141,7 @@ def measurement_noise(pn, meas_shift):
     if t >= 0:
         r = min(pn << t, (1 << 23) - 1)
     else:
-        r = pn >> -t
+        r = min(pn >> -t, (1 << 23) - 1)
     return max(r, 1)
 
 

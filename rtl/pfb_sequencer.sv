@@ -143,11 +143,11 @@ module pfb_sequencer
   localparam int UPDATES = 6;
 
   // block offsets within an update
-  localparam int S_AT = 20;
-  localparam int NU_AT = 24;
+  localparam int NU_AT = 20;
+  localparam int S_AT = 25;
   localparam int K_AT = 29;
-  localparam int D_AT = 34;
-  localparam int P_AT = 39;
+  localparam int P_AT = 34;
+  localparam int D_AT = 49;
 
   localparam int AMP = 0;
   localparam int TAU = 1;
@@ -381,21 +381,6 @@ module pfb_sequencer
       end
     end
 
-    // S = H P H' + R
-    for (int j = 0; j < 4; j++) begin
-      term = blank_op();
-      term.first = 1'(j == 0);
-      term.last = 1'(j == 3);
-      term.c = (j == 0) ? C_R : C_ZERO;
-      term.a = A_X;
-      term.xa = W_PH + 5'(j);
-      term.b = B_Y;
-      term.ya = W_H + 5'(j);
-      term.ws = 1'(j == 3);
-      table_out[count] = term;
-      count++;
-    end
-
     // nu = z - h - H d
     term = blank_op();
     term.last = 1'b0;
@@ -420,6 +405,21 @@ module pfb_sequencer
       count++;
     end
 
+    // S = H P H' + R
+    for (int j = 0; j < 4; j++) begin
+      term = blank_op();
+      term.first = 1'(j == 0);
+      term.last = 1'(j == 3);
+      term.c = (j == 0) ? C_R : C_ZERO;
+      term.a = A_X;
+      term.xa = W_PH + 5'(j);
+      term.b = B_Y;
+      term.ya = W_H + 5'(j);
+      term.ws = 1'(j == 3);
+      table_out[count] = term;
+      count++;
+    end
+
     // K = P H' / S
     for (int i = 0; i < 5; i++) begin
       term = blank_op();
@@ -429,20 +429,6 @@ module pfb_sequencer
       term.scaled = 1'b1;
       term.wslice = 1'b1;
       term.wa = W_K + 5'(i);
-      table_out[count] = term;
-      count++;
-    end
-
-    // d = d + K nu
-    for (int i = 0; i < 5; i++) begin
-      term = blank_op();
-      term.c = C_X;
-      term.xa = W_D + 5'(i);
-      term.a = A_Y;
-      term.ya = W_K + 5'(i);
-      term.b = B_NU;
-      term.wslice = 1'b1;
-      term.wa = W_D + 5'(i);
       table_out[count] = term;
       count++;
     end
@@ -466,6 +452,20 @@ module pfb_sequencer
         count++;
         entry++;
       end
+    end
+
+    // d = d + K nu
+    for (int i = 0; i < 5; i++) begin
+      term = blank_op();
+      term.c = C_X;
+      term.xa = W_D + 5'(i);
+      term.a = A_Y;
+      term.ya = W_K + 5'(i);
+      term.b = B_NU;
+      term.wslice = 1'b1;
+      term.wa = W_D + 5'(i);
+      table_out[count] = term;
+      count++;
     end
     return table_out;
   endfunction
@@ -535,7 +535,7 @@ module pfb_sequencer
 
   typedef struct packed {
     logic       last;
-    logic       sync;
+    logic [1:0] gap;
     logic [1:0] wait_for;
     logic       frees_row;
   } block_info_t;
@@ -548,16 +548,10 @@ module pfb_sequencer
       SEG_PPRED: info.last = (int'(offset) == PPRED_OPS - 1);
       SEG_UPDATE: begin
         case (int'(offset))
-          0: begin
-            info.sync = 1'b1;
-            info.wait_for = WAIT_ROW;
-          end
-          S_AT: begin
-            info.sync = 1'b1;
-            info.wait_for = WAIT_R;
-          end
+          0: info.wait_for = WAIT_ROW;
+          S_AT: info.wait_for = WAIT_R;
           K_AT: info.wait_for = WAIT_INVS;
-          D_AT: info.sync = 1'b1;
+          P_AT: info.gap = 2'd2;
           default: ;
         endcase
         info.last = (int'(offset) == S_AT - 1) | (int'(offset) == NU_AT - 1) | (int'(offset) == K_AT - 1)
@@ -565,7 +559,7 @@ module pfb_sequencer
         info.frees_row = (int'(offset) == K_AT - 1);
       end
       default: begin
-        info.sync = (offset == '0);
+        info.gap = 2'd2;
         info.last = (int'(offset) == XFINAL_OPS - 1);
       end
     endcase
@@ -1152,6 +1146,7 @@ module pfb_sequencer
   logic [1:0][6:0] offset;
   logic [1:0] finished;
   logic [1:0][3:0] settle;
+  logic [1:0] just_issued;
   logic [1:0] row_ready;
   logic [1:0] r_ready;
   logic [1:0] invs_ready;
@@ -1173,7 +1168,7 @@ module pfb_sequencer
         WAIT_INVS: wait_met = invs_ready[c];
         default: wait_met = 1'b1;
       endcase
-      block_go[c] = (slot_state[c] == SLOT_RUN) & ~finished[c] & (~info[c].sync | (settle[c] == '0)) & wait_met;
+      block_go[c] = (slot_state[c] == SLOT_RUN) & ~finished[c] & ~((info[c].gap == 2'd2) & just_issued[c]) & wait_met;
     end
   end
 
@@ -1215,11 +1210,14 @@ module pfb_sequencer
       block_open <= 1'b0;
       open_ctx <= 1'b0;
       write_history <= '0;
+      just_issued <= '0;
     end else if (hold) begin
       block_open <= 1'b0;
       write_history <= '0;
+      just_issued <= '0;
     end else begin
       write_history <= {write_history[6:0], issue & candidate_write};
+      just_issued <= {issue & candidate, issue & ~candidate};
       if (issue) begin
         block_open <= ~candidate_info.last;
         open_ctx <= candidate;
