@@ -43,8 +43,7 @@ wrappers           ``pfb_sram_256x64``,            macros with read-data registe
 =================  ==============================  =====================================================
 
 The lane count ``LANES`` (L) is a parameter of ``pfb``. The block serves
-``min(128, 32 L)`` channels. It was set to 4 from the first synthesis (see
-`Size`_).
+``min(128, 32 L)`` channels. It is 4 (see `Size`_).
 
 Number formats and arithmetic
 =============================
@@ -334,7 +333,13 @@ issue in consecutive cycles. Before a block starts:
   two before the P block and before the final state,
 - ``wait row``: the model unit has written the row of this update,
 - ``wait r``: the C/N0 estimator has written R,
-- ``wait invs``: the reciprocal has written 1/S of this update.
+- ``wait invs``: 1/S of this update reaches the lanes no later than the
+  block's first operation reaches their issue stage. The reciprocal's
+  latency is fixed (``3 max(L, 4) + L + 5`` cycles, 21 at four lanes), so the
+  sequencer counts it from the S block instead of waiting for the result,
+  which would cost the five cycles between the sequencer and the lanes. An
+  assertion in the sequencer checks every K block against the reciprocal's
+  answer.
 
 After the S block has read its operands, the row words are free and the
 model unit may write the next row. The covariance prediction is done in
@@ -405,8 +410,11 @@ Retiring a slot
 After the final-state block has written back, the result port reads each
 unmasked lane's state and variances from the slice, sends two beats for each
 lane in lane order, writes the state back to the state bank and sets the
-channel-valid flag. The slot is free once every beat has been accepted, so
-``res_ready`` held low stalls only that slot.
+channel-valid flag. The next channels of the slot may load their state and
+aiding words once the last lane's state has been read. Their measurements,
+which go into the words of the variances, and their first update wait until
+the variances have been read, so ``res_ready`` held low stalls only that
+slot.
 
 Memories
 ========
@@ -530,5 +538,14 @@ corner, so that the SRAM inputs' hold of up to 1.25 ns needs few delay cells
 Size
 ====
 
-The first synthesis gives the cell counts in ``runs/``; the flop estimate
-above follows the slice word map.
+The plan estimated 31,000 cells with 9,000 flops. The first synthesis
+(``runs/001_first_synthesis.rst``) gives 101,787 cells, 20,923 flops and
+1.80 mm2 of cells at four lanes, and 85,965 cells at three. The lanes take
+41% (9,052 flops, most of them the slices' 6,600), and the shared units,
+the sequencer and the crossing take most of the rest. The kit has no flop
+without a reset, so every slice bit costs 49 um2.
+
+``LANES`` is 4, because three lanes serve only 96 of the 128 channels and
+still come to 2.8 times the estimate. With the macros' 563,000 um2, the die
+at 52% utilization of the L-shaped core is 2807 x 2158 um, with a notch of
+983 x 862 um.

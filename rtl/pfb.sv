@@ -292,6 +292,7 @@ module pfb
   logic [LANES-1:0] retire_mask;
   logic [LANES-1:0][6:0] retire_channel;
   logic [LANES-1:0] retire_unaided;
+  logic state_free;
   logic slice_free;
   logic result_busy;
   logic [LANES-1:0] result_lanes;
@@ -398,6 +399,7 @@ module pfb
     .retire_mask(retire_mask),
     .retire_channel(retire_channel),
     .retire_unaided(retire_unaided),
+    .state_free(state_free),
     .slice_free(slice_free),
     .result_busy(result_busy),
     .result_lanes(result_lanes),
@@ -681,6 +683,7 @@ module pfb
     .retire_mask(retire_mask),
     .retire_channel(retire_channel),
     .retire_unaided(retire_unaided),
+    .state_free(state_free),
     .slice_free(slice_free),
     .busy(result_busy),
     .busy_lanes(result_lanes),

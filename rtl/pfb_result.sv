@@ -3,8 +3,9 @@
 // When a slot retires we read each unmasked lane's state and variances through
 // the lanes' read ports, five words a beat, into two assembly registers that
 // take turns, and send the two beats of each lane in lane order. The state
-// words go back to the state bank before a lane's first beat leaves, and the
-// sequencer may reload the slot as soon as its last word has been read.
+// words go back to the state bank before a lane's first beat leaves. The
+// sequencer may load the next channels' state as soon as the last lane's state
+// has been read, and their measurements once the last word has been read.
 module pfb_result
   import pfb_pkg::*;
 #(
@@ -22,6 +23,7 @@ module pfb_result
   input  logic [LANES-1:0] retire_mask,
   input  logic [LANES-1:0][6:0] retire_channel,
   input  logic [LANES-1:0] retire_unaided,
+  output logic state_free,
   output logic slice_free,
   output logic busy,
   output logic [LANES-1:0] busy_lanes,
@@ -140,6 +142,7 @@ module pfb_result
       fill_select <= 1'b0;
       work_ctx <= 1'b0;
       busy_lanes <= '0;
+      state_free <= 1'b0;
       slice_free <= 1'b0;
       address_tag <= '0;
       data_tag <= '0;
@@ -151,10 +154,12 @@ module pfb_result
       read_left <= '0;
       fill_select <= 1'b0;
       busy_lanes <= '0;
+      state_free <= 1'b0;
       slice_free <= 1'b0;
       address_tag <= '0;
       data_tag <= '0;
     end else begin
+      state_free <= 1'b0;
       slice_free <= 1'b0;
       data_tag <= address_tag;
       address_tag <= '0;
@@ -174,6 +179,9 @@ module pfb_result
                          beat: (read_word >= 4'd5)};
         if (read_word == 4'd4 || read_word == 4'd9) begin
           fill_select <= ~fill_select;
+        end
+        if (read_word == 4'd4 && lanes_after == '0) begin
+          state_free <= 1'b1;
         end
         if (read_word == 4'd9) begin
           read_word <= '0;

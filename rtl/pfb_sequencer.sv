@@ -3,7 +3,7 @@
 // Each lane holds two contexts, and a slot is one context index across all
 // lanes. We fetch the next records of the lane queues, with their aiding,
 // state and noise words, into a staging register while the slots run, and
-// load them into a slot as soon as the result port has read its last words.
+// load them into a slot as soon as the result port has read its state words.
 // The channel program then issues to every lane one whole block at a time,
 // and at each block boundary the older slot whose next block may start goes.
 module pfb_sequencer
@@ -66,6 +66,7 @@ module pfb_sequencer
   output logic [LANES-1:0] retire_mask,
   output logic [LANES-1:0][6:0] retire_channel,
   output logic [LANES-1:0] retire_unaided,
+  input  logic state_free,
   input  logic slice_free,
   input  logic result_busy,
   input  logic [LANES-1:0] result_lanes,
@@ -652,7 +653,6 @@ module pfb_sequencer
   // Slots
 
   localparam logic [2:0] SLOT_FREE = 3'd0;
-  localparam logic [2:0] SLOT_LOAD = 3'd1;
   localparam logic [2:0] SLOT_RUN = 3'd2;
   localparam logic [2:0] SLOT_RETIRE = 3'd3;
   localparam logic [2:0] SLOT_OUT = 3'd4;
@@ -1053,7 +1053,7 @@ module pfb_sequencer
   // Slice load
 
   localparam int LOAD_WORDS = 18;
-  localparam int RUN_STEP = 6;
+  localparam logic [4:0] Z_STEP = 5'd12;
 
   function automatic logic [4:0] load_address(logic [4:0] step);
     if (step < 5'd5) begin
@@ -1109,7 +1109,20 @@ module pfb_sequencer
     return lane_used ? value : 24'd0;
   endfunction
 
-  assign load_go = (fetch_state == FETCH_FULL) & ~loaded & ~loading & (slot_state[fetch_ctx] == SLOT_FREE) & ~hold;
+  // A slot runs from its first load step. The lane's issue stage is five
+  // cycles behind, so xpred, even back to back, reads each word of x and u in
+  // the cycle after its load or later. A load step waits while the slot's own
+  // write-back holds the context's write bus, and the measurements, which go
+  // into the words of the variances, wait until the result port has read them.
+  logic [1:0][8:0] slice_writes;
+  logic out_reading;
+  logic out_state_read;
+  logic load_wait;
+
+  assign load_wait = slice_writes[fetch_ctx][8] | ((load_step >= Z_STEP) & out_reading & (out_ctx == fetch_ctx));
+  assign load_go = (fetch_state == FETCH_FULL) & ~loaded & ~loading & ~hold
+                 & ((slot_state[fetch_ctx] == SLOT_FREE)
+                  | ((slot_state[fetch_ctx] == SLOT_OUT) & (out_ctx == fetch_ctx) & (out_state_read | state_free)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -1117,7 +1130,7 @@ module pfb_sequencer
       ld_ctx <= 1'b0;
       ld_addr <= '0;
     end else begin
-      ld_valid <= loading & ~hold;
+      ld_valid <= loading & ~load_wait & ~hold;
       ld_ctx <= fetch_ctx;
       ld_addr <= load_address(load_step);
     end
@@ -1141,6 +1154,13 @@ module pfb_sequencer
 
   // Issue
 
+  // The K block takes 1/S in the lane's issue stage, five cycles after it
+  // leaves here, so it may go before the reciprocal answers. We count the
+  // reciprocal's fixed latency from the issue of the S block's last operation
+  // instead of waiting for invs_valid, which would lose those five cycles.
+  localparam int RECIP_LATENCY = 3 * ((LANES < 4) ? 4 : LANES) + LANES + 5;
+  localparam int INVS_WAIT = WB_DELAY + RECIP_LATENCY;
+
   logic [1:0][1:0] segment;
   logic [1:0][2:0] update;
   logic [1:0][6:0] offset;
@@ -1150,6 +1170,7 @@ module pfb_sequencer
   logic [1:0] row_ready;
   logic [1:0] r_ready;
   logic [1:0] invs_ready;
+  logic [1:0][5:0] invs_count;
   logic [1:0][2:0] row_delay;
   logic block_open;
   logic open_ctx;
@@ -1162,8 +1183,10 @@ module pfb_sequencer
     for (int c = 0; c < 2; c++) begin
       logic wait_met;
       info[c] = block_at(segment[c], offset[c]);
+      // An update also waits for the end of the load, whose measurements may
+      // have waited for the result port.
       case (info[c].wait_for)
-        WAIT_ROW: wait_met = row_ready[c];
+        WAIT_ROW: wait_met = row_ready[c] & ~(loading & (fetch_ctx == 1'(c)));
         WAIT_R: wait_met = r_ready[c];
         WAIT_INVS: wait_met = invs_ready[c];
         default: wait_met = 1'b1;
@@ -1205,18 +1228,50 @@ module pfb_sequencer
   assign issue = candidate_valid & ~(candidate_op.bank_read & write_history[7]) & ~hold;
   assign block_first = ~block_open;
 
+  // The K block relies on the reciprocal's fixed latency rather than on
+  // invs_valid, so we check that 1/S has reached the lanes when the block's
+  // first operation gets to their issue stage, five cycles after it leaves.
+  logic [1:0] invs_arrived;
+  logic [1:0][4:0] k_flight;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      invs_arrived <= '0;
+      k_flight <= '0;
+    end else if (hold) begin
+      invs_arrived <= '0;
+      k_flight <= '0;
+    end else begin
+      for (int c = 0; c < 2; c++) begin
+        k_flight[c] <= {k_flight[c][3:0], issue & (candidate == 1'(c)) & block_first & (candidate_info.wait_for == WAIT_INVS)};
+        if (invs_valid && invs_ctx == 1'(c)) begin
+          invs_arrived[c] <= 1'b1;
+        end else if (issue && candidate == 1'(c) && candidate_op.ws) begin
+          invs_arrived[c] <= 1'b0;
+        end
+        assert (!(k_flight[c][4] && !invs_arrived[c])) else $error("1/S of slot %0d reached the lanes after its K block", c);
+      end
+    end
+  end
+
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_open <= 1'b0;
       open_ctx <= 1'b0;
       write_history <= '0;
+      slice_writes <= '0;
       just_issued <= '0;
     end else if (hold) begin
       block_open <= 1'b0;
       write_history <= '0;
+      slice_writes <= '0;
       just_issued <= '0;
     end else begin
       write_history <= {write_history[6:0], issue & candidate_write};
+      for (int c = 0; c < 2; c++) begin
+        slice_writes[c] <= {slice_writes[c][7:0], issue & (candidate == 1'(c)) & candidate_op.last & candidate_op.wslice};
+      end
       just_issued <= {issue & candidate, issue & ~candidate};
       if (issue) begin
         block_open <= ~candidate_info.last;
@@ -1237,9 +1292,12 @@ module pfb_sequencer
       row_ready <= '0;
       r_ready <= '0;
       invs_ready <= '0;
+      invs_count <= '0;
       row_delay <= '0;
       older <= 1'b0;
       out_ctx <= 1'b0;
+      out_reading <= 1'b0;
+      out_state_read <= 1'b0;
       loading <= 1'b0;
       loaded <= 1'b0;
       load_step <= '0;
@@ -1255,7 +1313,10 @@ module pfb_sequencer
       row_ready <= '0;
       r_ready <= '0;
       invs_ready <= '0;
+      invs_count <= '0;
       row_delay <= '0;
+      out_reading <= 1'b0;
+      out_state_read <= 1'b0;
       loading <= 1'b0;
       loaded <= 1'b0;
       load_step <= '0;
@@ -1283,7 +1344,12 @@ module pfb_sequencer
         if (cn0_valid && cn0_ctx == 1'(c)) begin
           r_ready[c] <= 1'b1;
         end
-        if (invs_valid && invs_ctx == 1'(c)) begin
+        if (issue && candidate == 1'(c) && candidate_op.ws) begin
+          invs_count[c] <= 6'(INVS_WAIT);
+        end else if (invs_count[c] != '0) begin
+          invs_count[c] <= invs_count[c] - 6'd1;
+        end
+        if (invs_count[c] == 6'd1) begin
           invs_ready[c] <= 1'b1;
         end
         if (row_delay[c] != '0) begin
@@ -1351,9 +1417,17 @@ module pfb_sequencer
       if (retire_take) begin
         slot_state[retire_pick] <= SLOT_OUT;
         out_ctx <= retire_pick;
+        out_reading <= 1'b1;
+        out_state_read <= 1'b0;
+      end
+      if (state_free) begin
+        out_state_read <= 1'b1;
       end
       if (slice_free) begin
-        slot_state[out_ctx] <= SLOT_FREE;
+        out_reading <= 1'b0;
+        if (slot_state[out_ctx] == SLOT_OUT) begin
+          slot_state[out_ctx] <= SLOT_FREE;
+        end
       end
 
       // load the staged records into a free slot
@@ -1363,7 +1437,14 @@ module pfb_sequencer
       if (load_go) begin
         loading <= 1'b1;
         load_step <= '0;
-        slot_state[fetch_ctx] <= SLOT_LOAD;
+        slot_state[fetch_ctx] <= SLOT_RUN;
+        segment[fetch_ctx] <= SEG_XPRED;
+        update[fetch_ctx] <= '0;
+        offset[fetch_ctx] <= '0;
+        finished[fetch_ctx] <= 1'b0;
+        row_ready[fetch_ctx] <= 1'b0;
+        invs_ready[fetch_ctx] <= 1'b0;
+        older <= (slot_state[~fetch_ctx] == SLOT_RUN) ? ~fetch_ctx : fetch_ctx;
         slot_lanes[fetch_ctx] <= stage_lanes;
         slot_channel[fetch_ctx] <= stage_channel;
         slot_fresh[fetch_ctx] <= stage_fresh;
@@ -1371,25 +1452,11 @@ module pfb_sequencer
         for (int l = 0; l < LANES; l++) begin
           slot_index[fetch_ctx][l] <= 5'(stage_channel[l] / 7'(LANES));
         end
-      end else if (loading) begin
+      end else if (loading && !load_wait) begin
         load_step <= load_step + 5'd1;
         if (int'(load_step) == LOAD_WORDS - 1) begin
           loading <= 1'b0;
           loaded <= 1'b1;
-        end
-
-        // The slot may issue once x and u are loaded. The load of d and z
-        // ends a cycle before xpred's first write-back to the slice, which
-        // would share the context's write bus.
-        if (int'(load_step) == RUN_STEP) begin
-          slot_state[fetch_ctx] <= SLOT_RUN;
-          segment[fetch_ctx] <= SEG_XPRED;
-          update[fetch_ctx] <= '0;
-          offset[fetch_ctx] <= '0;
-          finished[fetch_ctx] <= 1'b0;
-          row_ready[fetch_ctx] <= 1'b0;
-          invs_ready[fetch_ctx] <= 1'b0;
-          older <= (slot_state[~fetch_ctx] == SLOT_RUN) ? ~fetch_ctx : fetch_ctx;
         end
       end
       if (stage_done) begin
