@@ -66,7 +66,8 @@ doc/pfb_placed.png: $(PLACE_DIR)/pfb.odb flow/image.tcl
 
 # Every landing
 ci:
-	signoff run signoff/pfb.toml --only lock,design,bench
+	python3 -m pytest -q model
+	signoff run signoff/pfb.toml --only lock,design,bench,mutants
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) equivalence
