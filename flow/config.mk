@@ -36,6 +36,7 @@ export CORE_UTILIZATION = 52
 export MACRO_HALO = 20
 export BANK_CHANNEL = 80
 export READ_STRIP = 15.12
+export READ_SLOT_BITS = 4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export PIN_LAYER_HORIZONTAL = Metal3

@@ -115,10 +115,87 @@ puts "macros: [llength $placed] placed and legal"
 
 # Read-data registers
 # Nothing but the read-data register loads A_DOUT, and the read path has
-# under 1 ns left after the macro's clock-to-output. Each wrapper's register
-# is therefore held in a strip of rows just outside the halo on the pin
-# edge: below a macro in R0, above one in MX.
+# under 1 ns left after the macro's clock-to-output. Each register therefore
+# goes in a strip of rows just outside the halo on the pin edge, below a
+# macro in R0 and above one in MX, together with the gates between it and
+# its pin. The strip is cut into slots of a few neighbouring pins, and each
+# bit is held in the slot of its own pin, because a single fence the width
+# of the macro let the registers drift along it toward their far loads.
 set strip $::env(READ_STRIP)
+set slot_bits $::env(READ_SLOT_BITS)
+
+proc in_wrapper {inst wrapper} {
+    string equal -length [string length $wrapper] $wrapper [$inst getName]
+}
+
+# Gates of the wrapper from a pin's net forward to the registers it reaches
+proc read_cone {net wrapper} {
+    set cells {}
+    set front [list $net]
+    for {set level 0} {$level < 8 && [llength $front] > 0} {incr level} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                set gate [$iterm getInst]
+                if {![$iterm isInputSignal] || [[$gate getMaster] isBlock] || ![in_wrapper $gate $wrapper]} {
+                    continue
+                }
+                if {$gate in $cells} {
+                    continue
+                }
+                lappend cells $gate
+                if {[[$gate getMaster] isSequential]} {
+                    continue
+                }
+                foreach output [$gate getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $cells
+}
+
+# Gates up to three levels back from a register's D that load nothing else
+proc load_choice {register wrapper} {
+    set cells {}
+    set front [list [[$register findITerm D] getNet]]
+    for {set level 0} {$level < 3} {incr level} {
+        set next {}
+        foreach net $front {
+            if {$net eq "NULL"} {
+                continue
+            }
+            set loads 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[$iterm isInputSignal]} {
+                    incr loads
+                }
+            }
+            if {$driver eq "" || $loads != 1 || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential]} {
+                continue
+            }
+            if {![in_wrapper $driver $wrapper] || [$driver isFixed]} {
+                continue
+            }
+            lappend cells $driver
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal]} {
+                    lappend next [$input getNet]
+                }
+            }
+        }
+        set front $next
+    }
+    return $cells
+}
+
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
@@ -133,51 +210,62 @@ foreach inst [$block getInsts] {
     } else {
         set y0 [expr {[$box yMin] - $margin_dbu - $strip_dbu}]
     }
-    set region [odb::dbRegion_create $block "${wrapper}.read_data"]
-    odb::dbBox_create $region [$box xMin] $y0 [$box xMax] [expr {$y0 + $strip_dbu}]
-    $region setRegionType INCLUSIVE
-    set prefix "${wrapper}.dout"
-    set count 0
-    foreach cell [$block getInsts] {
-        if {![string equal -length [string length $prefix] $prefix [$cell getName]]} {
+    set y1 [expr {$y0 + $strip_dbu}]
+
+    # Each loaded read-data pin with its register and gates, west to east
+    set bits {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || $net eq "NULL"} {
             continue
         }
-        $region addInst $cell
-        incr count
+        set cells [read_cone $net $wrapper]
+        set registers {}
+        foreach cell $cells {
+            if {[[$cell getMaster] isSequential]} {
+                lappend registers $cell
+            }
+        }
+        if {[llength $registers] != 1} {
+            error "macros: [[$iterm getMTerm] getName] of $name reaches [llength $registers] registers, not one"
+        }
+        foreach gate [load_choice [lindex $registers 0] $wrapper] {
+            if {$gate ni $cells} {
+                lappend cells $gate
+            }
+        }
+        set pin_box [$iterm getBBox]
+        lappend bits [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] $cells]
+    }
+    if {[llength $bits] == 0} {
+        error "macros: no read-data register found for $name"
+    }
+    set bits [lsort -integer -index 0 $bits]
 
-        # The gates of the register's load choice, up to three levels back,
-        # go with it when they belong to the wrapper.
-        set front [list [[$cell findITerm D] getNet]]
-        for {set level 0} {$level < 3} {incr level} {
-            set next {}
-            foreach net $front {
-                if {$net eq "NULL"} {
-                    continue
-                }
-                foreach iterm [$net getITerms] {
-                    set gate [$iterm getInst]
-                    if {![$iterm isOutputSignal] || [[$gate getMaster] isBlock] || [$gate isFixed]} {
-                        continue
-                    }
-                    if {[[$gate getMaster] isSequential] || [$gate getRegion] ne "NULL"} {
-                        continue
-                    }
-                    if {![string equal -length [string length $wrapper] $wrapper [$gate getName]]} {
-                        continue
-                    }
-                    $region addInst $gate
-                    foreach input [$gate getITerms] {
-                        if {[$input isInputSignal]} {
-                            lappend next [$input getNet]
-                        }
-                    }
+    # Slots of the strip, split halfway between the pins of neighbouring slots
+    set site_dbu [expr {int(round($site_width * $dbu))}]
+    set x0 [$box xMin]
+    set slot 0
+    for {set first 0} {$first < [llength $bits]} {incr first $slot_bits} {
+        set last [expr {min($first + $slot_bits, [llength $bits]) - 1}]
+        if {$last == [llength $bits] - 1} {
+            set x1 [$box xMax]
+        } else {
+            set split [expr {([lindex $bits $last 0] + [lindex $bits [expr {$last + 1}] 0]) / 2}]
+            set x1 [expr {$split / $site_dbu * $site_dbu}]
+        }
+        set region [odb::dbRegion_create $block "${wrapper}.read_data_$slot"]
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        $region setRegionType INCLUSIVE
+        foreach bit [lrange $bits $first $last] {
+            foreach cell [lindex $bit 1] {
+                if {[$cell getRegion] eq "NULL"} {
+                    $region addInst $cell
                 }
             }
-            set front $next
         }
-    }
-    if {$count == 0} {
-        error "macros: no read-data register found for $name"
+        set x0 $x1
+        incr slot
     }
 }
 

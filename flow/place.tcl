@@ -42,6 +42,15 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
 detailed_placement
+
+# Setup repair on the legal placement
+# The timed global placement sizes and buffers while the cells are still
+# spreading, so it leaves weak gates on wires that grew after it. This repair
+# adds and removes no buffers, because its buffering put inverter pairs into
+# the scan links.
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_buffer_removal -skip_gate_cloning
+detailed_placement
 check_placement
 
 # Placed timing

@@ -123,10 +123,24 @@ module pfb
   logic units_run;
   logic units_rst_n;
 
+  // The intake, the sequencer and the result port each get a registered copy
+  // of the hold, set a cycle ahead from the next state of bist_en_q and
+  // bist_trail, because the hold gates deep logic in all three and they lie
+  // far from the BIST registers at the left edge.
+  logic intake_hold;
+  logic sequencer_hold;
+  logic result_hold;
+  logic hold_next;
+
+  assign hold_next = bist_en | bist_en_q | (bist_trail > 3'd1);
+
   always_ff @(posedge clk or negedge compute_rst_n) begin
     if (!compute_rst_n) begin
       bist_trail <= '0;
       units_run <= 1'b0;
+      intake_hold <= 1'b0;
+      sequencer_hold <= 1'b0;
+      result_hold <= 1'b0;
     end else begin
       if (bist_en_q) begin
         bist_trail <= 3'd4;
@@ -134,6 +148,9 @@ module pfb
         bist_trail <= bist_trail - 3'd1;
       end
       units_run <= ~bist_hold;
+      intake_hold <= hold_next;
+      sequencer_hold <= hold_next;
+      result_hold <= hold_next;
     end
   end
 
@@ -221,7 +238,7 @@ module pfb
   pfb_intake #(.LANES(LANES)) u_intake (
     .clk(clk),
     .rst_n(compute_rst_n),
-    .hold(bist_hold),
+    .hold(intake_hold),
     .cfg_landed(cfg_landed),
     .seq_busy(seq_busy),
     .meas_valid(meas_valid),
@@ -362,7 +379,7 @@ module pfb
   pfb_sequencer #(.LANES(LANES)) u_sequencer (
     .clk(clk),
     .rst_n(compute_rst_n),
-    .hold(bist_hold),
+    .hold(sequencer_hold),
     .cfg(cfg),
     .landed_pulse(landed_pulse),
     .head_valid(head_valid),
@@ -676,7 +693,7 @@ module pfb
     .clk(clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
-    .hold(bist_hold),
+    .hold(result_hold),
     .retire_valid(retire_valid),
     .retire_ready(retire_ready),
     .retire_ctx(retire_ctx),
