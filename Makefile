@@ -59,7 +59,7 @@ check: $(PLACE_DIR)/pfb.odb
 image: doc/pfb_placed.png
 
 doc/pfb_placed.png: $(PLACE_DIR)/pfb.odb flow/image.tcl
-	IMAGE_DEF=$(PLACE_DIR)/pfb.def IMAGE_FILE=$(PLACE_DIR)/pfb.png IMAGE_WIDTH=800 QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$(PLACE_DIR)/pfb.def IMAGE_FILE=$(PLACE_DIR)/pfb.png IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 		openroad -exit -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 \
 		|| { tail -20 $(PLACE_DIR)/image.log; exit 1; }
 	magick $(PLACE_DIR)/pfb.png -colors 64 PNG8:$@

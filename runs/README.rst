@@ -13,4 +13,5 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold   overfl
 001   2026-12-21  30cc955   synthesis          n/a       n/a       n/a    n/a       n/a    1,803,691   001_first_synthesis.rst
 002   2026-12-21  d694147   RTL bench          n/a       n/a       n/a    n/a       n/a    n/a         002_window.rst
 003   2026-12-21  30cc955   detailed place     -0.911    -15.48    n/a    n/a       n/a    1,803,691   003_first_placement.rst
+004   2026-12-21  b004fee   detailed place     +0.350    0         n/a    n/a       n/a    1,808,210   004_placement_closure.rst
 ====  ==========  ========  =================  ========  ========  =====  ========  =====  ==========  ============================
