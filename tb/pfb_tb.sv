@@ -56,6 +56,15 @@ module pfb_tb;
   // bist_en passes its port register first.
   localparam int BIST_READY_EDGES = 2;
 
+  // Edges after bist_en falls that must not take a record. The change reaches
+  // the macros two edges after the first edge that samples it, and their
+  // enables stay low at that edge, so they are in functional mode from the
+  // fourth.
+  localparam int BIST_RELEASE_EDGES = 3;
+
+  // A record presented as bist_en falls must be taken within this many cycles
+  localparam int BIST_RESUME_LIMIT = 16;
+
   // Samples of cfg_rst_n low before the compute side must stop taking
   // records. The interface gives no figure, so this allows the synchronizer
   // and a few registers.
@@ -184,6 +193,9 @@ module pfb_tb;
 
   // compute reset in the background
   bit reset_pending = 1'b0;
+
+  // the record after BIST_MODE 0 is presented as bist_en falls
+  bit bist_resume = 1'b0;
 
   // BIST read-back
   logic [63:0] bist_last_read = '0;
@@ -343,6 +355,7 @@ module pfb_tb;
   bit last_res_last = 1'b0;
   logic [127:0] last_res_data = '0;
   int edges_since_reset = 0;
+  int edges_since_bist = BIST_RELEASE_EDGES;
   int cfg_reset_samples = 0;
   int outstanding = 0;
   bit beat_pending = 1'b0;
@@ -363,6 +376,11 @@ module pfb_tb;
       edges_since_reset = 0;
     else if (rst_n && edges_since_reset < READY_HOLD_EDGES)
       edges_since_reset++;
+
+    if (!bist_en && last_bist_en)
+      edges_since_bist = 0;
+    else if (!bist_en && edges_since_bist < BIST_RELEASE_EDGES)
+      edges_since_bist++;
 
     if (!cfg_rst_n) begin
       if (cfg_reset_samples < CFG_RESET_READY_SAMPLES)
@@ -398,6 +416,11 @@ module pfb_tb;
         else error("ready output high while bist_en is high");
         assert (!res_valid)
         else error("res_valid high while bist_en is high");
+      end
+      if (!bist_en && edges_since_bist < BIST_RELEASE_EDGES) begin
+        assert (!meas_ready && !aid_ready)
+        else error($sformatf("ready output high at edge %0d after bist_en fell, before the macros are back in functional mode",
+                             edges_since_bist));
       end
 
       // measurement port
@@ -507,6 +530,14 @@ module pfb_tb;
     end
   endtask
 
+  task automatic check_resume(input int waited, input string kind);
+    if (!bist_resume)
+      return;
+    bist_resume = 1'b0;
+    assert (waited <= BIST_RESUME_LIMIT)
+    else error($sformatf("%s presented as bist_en fell was taken only after %0d cycles", kind, waited));
+  endtask
+
   task automatic send_meas(input logic [126:0] record);
     int waited;
 
@@ -519,6 +550,7 @@ module pfb_tb;
       if (waited > PORT_TIMEOUT)
         fatal($sformatf("measurement for channel %0d not taken", record[126:120]));
     end
+    check_resume(waited, "measurement");
     clk_step();
     meas_valid = 1'b0;
   endtask
@@ -535,6 +567,7 @@ module pfb_tb;
       if (waited > PORT_TIMEOUT)
         fatal($sformatf("aiding for channel %0d not taken", record[63:57]));
     end
+    check_resume(waited, "aiding record");
     clk_step();
     aid_valid = 1'b0;
   endtask
@@ -669,8 +702,12 @@ module pfb_tb;
     bist_last_read = bist_dout;
   endtask
 
-  task automatic bist_mode(input bit enable);
+  task automatic bist_mode(input bit enable, input bit resume);
     bist_en = enable;
+    if (!enable && resume) begin
+      bist_resume = 1'b1;
+      return;
+    end
     repeat (8) clk_step();
     if (enable) begin
       assert (bist_dout == '0)
@@ -706,6 +743,15 @@ module pfb_tb;
   endtask
 
   // Command interpreter
+
+  // Opcode of the next command that takes time
+  function automatic logic [11:0] next_timed(input int pc);
+    for (int index = pc + 1; index < CASE_WORDS; index++) begin
+      if (!(case_words[index][139:128] inside {OP_EXPECT, OP_EXPECT_BEAT1, OP_DISCARD, OP_READY_MODE, OP_MEAS_GAP}))
+        return case_words[index][139:128];
+    end
+    return OP_END;
+  endfunction
 
   initial begin
     int handle;
@@ -755,7 +801,7 @@ module pfb_tb;
         OP_MEAS: begin
           if (reset_pending)
             wait (!reset_pending);
-          else
+          else if (!bist_resume)
             wait_gap();
           send_meas(operand[126:0]);
         end
@@ -794,7 +840,7 @@ module pfb_tb;
           end
         end
         OP_BIST: bist_access(operand[75:0]);
-        OP_BIST_MODE: bist_mode(operand[0]);
+        OP_BIST_MODE: bist_mode(operand[0], next_timed(pc) inside {OP_MEAS, OP_AID});
         OP_MEAS_GAP: gap_percent = int'(operand[7:0]);
         default: fatal($sformatf("case word %0d: unknown opcode %h", pc, opcode));
       endcase
