@@ -430,6 +430,13 @@ def resets():
     case.expect_register("UNAIDED", 16)
     case.expect_register("Q_PHI", 0x002000)
 
+    case.comment("status counters read as cleared while a long compute reset lasts")
+    case.command(COMPUTE_RESET, 3000)
+    case.pfb.compute_reset()
+    case.idle(STATUS_CYCLES)
+    case.expect_register("RESULTS", 0)
+    case.quiet()
+
     case.comment("register reset in mid-traffic: the records already taken use the programmed set")
     aid_all(case, channels)
     case.epoch(channels[:16])

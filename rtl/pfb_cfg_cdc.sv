@@ -144,6 +144,18 @@ module pfb_cfg_cdc
   logic status_req_sync;
   logic status_ack;
 
+  // The compute side's counters are cleared by its reset, but its side of
+  // the handshake stops while the reset lasts, so the copy here is cleared
+  // from the reset itself, brought over by a synchronizer.
+  logic compute_alive;
+
+  pfb_sync #(.WIDTH(1)) u_compute_reset_sync (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(compute_alive)
+  );
+
   pfb_sync #(.WIDTH(1)) u_status_req_sync (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
@@ -160,6 +172,9 @@ module pfb_cfg_cdc
 
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
+      status_ack <= 1'b0;
+      cfg_status <= '0;
+    end else if (!compute_alive) begin
       status_ack <= 1'b0;
       cfg_status <= '0;
     end else if (status_req_sync && !status_ack) begin
