@@ -7,6 +7,7 @@ export LANES ?= 4
 export RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export SDC_FILE = flow/pfb.sdc
 export THREADS ?= 4
+PYTHON_EXE ?= python3
 
 # Kit, as the platform of the open flow gives it, which sign-off reads too
 FLOW_HOME ?= /opt/orfs/flow
@@ -59,3 +60,32 @@ export PLACE_DENSITY = 0.60
 
 # Reports
 export ACCUMULATOR_PATTERN = ^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.acc\\?\[
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_MAX_SKEW = 0.2
+export MACRO_CLOCK_LEAD = 1.0
+export MACRO_CLOCK_BUFFER = sg13g2_buf_8
+export HOLD_MARGIN = 0.03
+export HOLD_MARGIN_SRAM = 0.1
+
+# Routing
+# Capacity cuts for global routing, the least that still routes in detail
+# quickly; deeper cuts left the centre of the die overflowing.
+export ROUTE_ADJUST_METAL2 = 0.35
+export ROUTE_ADJUST_METAL3 = 0.25
+export ROUTE_ADJUST_UPPER = 0.1
+export ROUTE_ITERATIONS = 100
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+# ECO
+export ECO_SETUP_MARGIN = 0.2
+export ECO_ELECTRICAL_MARGIN = 10
+
+# Fill and stream
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
+export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
+export CELL_GDS = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/gds/$(m).gds)

@@ -130,15 +130,27 @@ if {$mode eq "func"} {
 }
 
 # Resets
-# rst_n and cfg_rst_n are asserted asynchronously and released through
-# pfb_reset_sync, or straight through its bypass in shift. They arrive at no
-# defined time against either clock, so they get a bound on their wire and
-# buffer delay in place of a budget, and no hold check. The zero delays only
-# tie each reset to its own clock for the timer.
-set ports [get_ports rst_n]
-set_input_delay {*}$on_clk 0.0 $ports
-set ports [get_ports cfg_rst_n]
-set_input_delay {*}$on_cfg_clk 0.0 $ports
-set ports [get_ports {rst_n cfg_rst_n}]
-set_max_delay 6.788 -ignore_clock_latency -from $ports
-set_false_path -hold -from $ports
+if {$mode eq "func"} {
+    # rst_n and cfg_rst_n are asserted asynchronously and released through
+    # pfb_reset_sync. They arrive at no defined time against either clock, so
+    # they get a bound on their wire and buffer delay in place of a budget,
+    # and no hold check. The zero delays only tie each reset to its own clock
+    # for the timer, without the tree's latency, which the bound ignores.
+    set_input_delay -clock clk 0.0 [get_ports rst_n]
+    set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
+    set ports [get_ports {rst_n cfg_rst_n}]
+    set_max_delay 6.788 -ignore_clock_latency -from $ports
+    set_false_path -hold -from $ports
+} else {
+    # In shift, test_mode takes the synchronizers out of the reset path, and
+    # the tester changes each reset only between shift sequences, in step
+    # with the clocks. The resets are then inputs of their clocks, with the
+    # port budget of the shift mode, and their recovery and removal are timed
+    # against the 40 ns clocks.
+    set ports [get_ports rst_n]
+    set_input_delay {*}$on_clk -max 10.0 $ports
+    set_input_delay {*}$on_clk -min 0.0 $ports
+    set ports [get_ports cfg_rst_n]
+    set_input_delay {*}$on_cfg_clk -max 10.0 $ports
+    set_input_delay {*}$on_cfg_clk -min 0.0 $ports
+}

@@ -1,10 +1,14 @@
-include = "signoff/pfb.limits.toml"
+include = ["signoff/pfb.limits.toml", "signoff/pfb_power.toml"]
 design = "design.json"
+patience = 3
+
+[vars]
+build = "build"
 
 [files]
-synth = "build/synth/pfb.v"
-def = "build/final/pfb.def"
-gds = "build/final/pfb.gds"
+synth = "$build/synth/pfb.v"
+def = "$build/final/pfb.def"
+gds = "$build/final/pfb.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
@@ -27,3 +31,12 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
+
+[decks]
+# Over 10,000 cells the extra rules are left out at a release as well
+extra_rules = false
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_7"]
+reason = "lockup latch where the register file's scan chain passes from clk to cfg_clk"

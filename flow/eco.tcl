@@ -1,0 +1,43 @@
+# ECO on the routed database: timing repair on extracted wires, then
+# incremental global and detailed routing of what changed
+
+source flow/corners.tcl
+read_db $::env(ROUTE_DIR)/pfb.odb
+source flow/constraints.tcl
+source flow/timing_report.tcl
+
+set out $::env(ECO_DIR)
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
+set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
+set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+source flow/post_tree.tcl
+report_stage_timing $out before_
+
+# Repair
+# Margins cover sign-off's extraction at the slow corner's maximum RC,
+# which reads slower than the nominal rules used here.
+set count [llength [$block getInsts]]
+global_route -start_incremental
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
+repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+global_route -end_incremental -guide_file $out/pfb.guide
+puts "eco: [expr {[llength [$block getInsts]] - $count}] cells added"
+
+# Routing of the changed nets
+detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+set antennas [check_antennas -report_file $out/antenna.rpt]
+puts "eco: $antennas antenna violations"
+check_placement
+
+write_db $out/pfb.odb
+write_def $out/pfb.def
+
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+report_stage_timing $out
