@@ -1,4 +1,4 @@
-# pfb: synthesis, floorplan, placement and their checks
+# pfb: synthesis, layout stages and their checks
 # The tools behind each step are named in tools/tools.mk.
 
 include flow/config.mk
@@ -8,14 +8,23 @@ BUILD ?= build
 export SYNTH_DIR = $(BUILD)/synth
 export FLOORPLAN_DIR = $(BUILD)/floorplan
 export PLACE_DIR = $(BUILD)/place
+export CTS_DIR = $(BUILD)/cts
+export ROUTE_DIR = $(BUILD)/route
+export FINAL_DIR = $(BUILD)/final
+export ECO_DIR = $(BUILD)/eco
 export EQ_DIR = $(BUILD)/equivalence
 export SYNTH_NETLIST = $(SYNTH_DIR)/pfb.v
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/constraints.tcl flow/clock_taps.tcl flow/clock_latency.tcl \
+	flow/timing_report.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
+FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place equivalence early check image ci clean
+.PHONY: all synth floorplan place cts route eco final gds equivalence early check image ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -43,6 +52,45 @@ $(PLACE_DIR)/pfb.odb: $(FLOORPLAN_DIR)/pfb.odb $(PLACE_SCRIPTS) $(SDC_FILE) flow
 	$(call layout,flow/place.tcl,$(PLACE_DIR)/place.log)
 	cat $(PLACE_DIR)/slack.rpt
 
+# Clock trees, post-tree repair at both corners
+cts: $(CTS_DIR)/pfb.odb
+
+$(CTS_DIR)/pfb.odb: $(PLACE_DIR)/pfb.odb $(CTS_SCRIPTS) $(SDC_FILE) flow/config.mk
+	mkdir -p $(CTS_DIR)
+	$(call layout,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	cat $(CTS_DIR)/slack.rpt $(CTS_DIR)/macro_skew.rpt
+
+# Global route, antenna repair and detailed route
+route: $(ROUTE_DIR)/pfb.odb
+
+$(ROUTE_DIR)/pfb.odb: $(CTS_DIR)/pfb.odb $(ROUTE_SCRIPTS) $(SDC_FILE) flow/config.mk
+	mkdir -p $(ROUTE_DIR)
+	$(call layout,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	cat $(ROUTE_DIR)/slack.rpt
+
+# Repair of the last violations on the routed database
+eco: $(ECO_DIR)/pfb.odb
+
+$(ECO_DIR)/pfb.odb: $(ROUTE_DIR)/pfb.odb $(ECO_SCRIPTS) $(SDC_FILE) flow/config.mk
+	mkdir -p $(ECO_DIR)
+	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
+	cat $(ECO_DIR)/slack.rpt
+
+# Fill, final database, DEF and netlist
+final: $(FINAL_DIR)/pfb.odb
+
+$(FINAL_DIR)/pfb.odb: $(ECO_DIR)/pfb.odb $(FINAL_SCRIPTS) $(SDC_FILE) flow/config.mk
+	mkdir -p $(FINAL_DIR)
+	$(call layout,flow/finish.tcl,$(FINAL_DIR)/final.log)
+	cat $(FINAL_DIR)/slack.rpt
+
+# Layout stream with the kit's cells and SRAMs
+gds: $(FINAL_DIR)/pfb.gds
+
+$(FINAL_DIR)/pfb.gds: $(FINAL_DIR)/pfb.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/pfb.def $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	tail -3 $(FINAL_DIR)/gds.log
+
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_DIR)/pfb.odb
 	$(equivalence)
@@ -67,11 +115,31 @@ doc/pfb_placed.png: $(PLACE_DIR)/pfb.odb flow/image.tcl
 # Every landing
 ci:
 	python3 -m pytest -q model
-	signoff run signoff/pfb.toml --only lock,design,bench,mutants
+	signoff run signoff/pfb.toml --only lock,design,bench,coverage,mutants
 	$(MAKE) place
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR)
+
+# Scan shift of the final netlist through every chain
+SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
+
+scan-shift: $(FINAL_DIR)/pfb.odb
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/pfb.v --def $(FINAL_DIR)/pfb.def \
+		--liberty $(STDCELL_SLOW_LIB) --out $(SCAN_SHIFT_DIR)
+
+# Outputs known through reset, in four states
+include tools/xcheck.mk
+XCHECK_DIR ?= $(BUILD)/xcheck
+PDK_ROOT ?= /opt/pdk
+KIT_MODELS = $(foreach macro,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist,\
+	$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/$(macro).v) \
+	$(foreach file,sg13g2_udp sg13g2_stdcell,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/$(file).v)
+
+xcheck: $(RTL_FILES) tb/xcheck_tb.sv
+	$(call xcheck,$(KIT_MODELS))
+
+.PHONY: scan-shift xcheck
