@@ -185,6 +185,7 @@ module pfb
     .cfg_rst_n(register_rst_n),
     .clk(clk),
     .rst_n(compute_rst_n),
+    .scan_en(scan_en),
     .cfg_set(cfg_set),
     .cfg_status(cfg_status),
     .quiet(quiet),
@@ -379,6 +380,7 @@ module pfb
   pfb_sequencer #(.LANES(LANES)) u_sequencer (
     .clk(clk),
     .rst_n(compute_rst_n),
+    .scan_en(scan_en),
     .hold(sequencer_hold),
     .cfg(cfg),
     .landed_pulse(landed_pulse),

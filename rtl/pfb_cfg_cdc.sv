@@ -12,6 +12,7 @@ module pfb_cfg_cdc
   input  logic cfg_rst_n,
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   input  pfb_cfg_t cfg_set,
   output pfb_status_t cfg_status,
@@ -57,13 +58,29 @@ module pfb_cfg_cdc
     if (!cfg_rst_n) begin
       send_req <= 1'b0;
       resend <= 1'b1;
-      sent <= '0;
     end else if (send) begin
       send_req <= 1'b1;
       resend <= 1'b0;
-      sent <= cfg_set;
     end else if (send_ack_sync) begin
       send_req <= 1'b0;
+    end
+  end
+
+  // Held set, loaded only when sent
+  logic sent_clk;
+
+  pfb_clock_gate u_sent_gate (
+    .clk(cfg_clk),
+    .enable(send),
+    .scan_en(scan_en),
+    .gclk(sent_clk)
+  );
+
+  always_ff @(posedge sent_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      sent <= '0;
+    end else begin
+      sent <= cfg_set;
     end
   end
 
@@ -90,10 +107,20 @@ module pfb_cfg_cdc
   assign apply = send_req_sync & ~applied & quiet & cfg_alive;
   assign need = ~cfg_landed;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Applied set
+  logic cfg_clk_gated;
+
+  pfb_clock_gate u_cfg_gate (
+    .clk(clk),
+    .enable(apply),
+    .scan_en(scan_en),
+    .gclk(cfg_clk_gated)
+  );
+
+  always_ff @(posedge cfg_clk_gated or negedge rst_n) begin
     if (!rst_n) begin
       cfg <= '0;
-    end else if (apply) begin
+    end else begin
       cfg <= sent;
     end
   end
@@ -128,15 +155,34 @@ module pfb_cfg_cdc
   logic status_ack_sync;
   pfb_status_t status_hold;
 
+  logic status_sample;
+
+  assign status_sample = ~status_req & ~status_ack_sync;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       status_req <= 1'b0;
-      status_hold <= '0;
-    end else if (!status_req && !status_ack_sync) begin
+    end else if (status_sample) begin
       status_req <= 1'b1;
-      status_hold <= status;
     end else if (status_req && status_ack_sync) begin
       status_req <= 1'b0;
+    end
+  end
+
+  logic status_clk;
+
+  pfb_clock_gate u_status_gate (
+    .clk(clk),
+    .enable(status_sample),
+    .scan_en(scan_en),
+    .gclk(status_clk)
+  );
+
+  always_ff @(posedge status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_hold <= '0;
+    end else begin
+      status_hold <= status;
     end
   end
 
@@ -170,18 +216,39 @@ module pfb_cfg_cdc
     .q(status_ack_sync)
   );
 
+  logic status_take;
+
+  assign status_take = status_req_sync & ~status_ack;
+
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       status_ack <= 1'b0;
-      cfg_status <= '0;
     end else if (!compute_alive) begin
       status_ack <= 1'b0;
-      cfg_status <= '0;
-    end else if (status_req_sync && !status_ack) begin
+    end else if (status_take) begin
       status_ack <= 1'b1;
-      cfg_status <= status_hold;
     end else if (!status_req_sync && status_ack) begin
       status_ack <= 1'b0;
+    end
+  end
+
+  // Status copy, cleared while the compute side is in reset
+  logic copy_clk;
+
+  pfb_clock_gate u_copy_gate (
+    .clk(cfg_clk),
+    .enable(~compute_alive | status_take),
+    .scan_en(scan_en),
+    .gclk(copy_clk)
+  );
+
+  always_ff @(posedge copy_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      cfg_status <= '0;
+    end else if (!compute_alive) begin
+      cfg_status <= '0;
+    end else begin
+      cfg_status <= status_hold;
     end
   end
 

@@ -13,6 +13,7 @@ module pfb_sequencer
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic hold,
 
   // the initial covariance and CN0_SHIFT go straight to the lanes and the
@@ -838,38 +839,113 @@ module pfb_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (buffer_tag[3].valid) begin
-      case (buffer_tag[3].phase)
-        2'd0: stage_sums[buffer_tag[3].lane][119:63] <= buf_dout[56:0];
-        2'd1: stage_sums[buffer_tag[3].lane][62:0] <= buf_dout[62:0];
-        default: stage_aid[buffer_tag[3].lane] <= buf_dout[47:0];
-      endcase
-    end else if (fetch_go) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (!startable[l]) begin
-          stage_sums[l] <= '0;
-        end
-      end
+  // Staging words, each group behind its own clock gate. A lane's sums and
+  // noise word are cleared when a fetch leaves the lane without a record.
+  logic noise_all;
+
+  assign noise_all = cn0_valid & job_waiting;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_stage
+    logic buffer_here;
+    logic state_here;
+    logic noise_here;
+    logic sums_clear;
+    logic noise_clear;
+    logic sums_high_clk;
+    logic sums_low_clk;
+    logic aid_clk;
+    logic state_high_clk;
+    logic state_low_clk;
+    logic noise_clk;
+    logic [56:0] sums_high;
+    logic [62:0] sums_low;
+    logic [47:0] aid_value;
+    logic [63:0] state_high;
+    logic [55:0] state_low;
+    logic [63:0] noise_value;
+
+    assign buffer_here = buffer_tag[3].valid & (buffer_tag[3].lane == 2'(l));
+    assign state_here = state_tag[2].valid & (state_tag[2].lane == 2'(l));
+    assign noise_here = ~noise_all & noise_tag[2].valid & (noise_tag[2].lane == 2'(l));
+    assign sums_clear = ~buffer_tag[3].valid & fetch_go & ~startable[l];
+    assign noise_clear = ~noise_all & ~noise_tag[2].valid & fetch_go & ~startable[l];
+
+    pfb_clock_gate u_sums_high_gate (
+      .clk(clk),
+      .enable((buffer_here & (buffer_tag[3].phase == 2'd0)) | sums_clear),
+      .scan_en(scan_en),
+      .gclk(sums_high_clk)
+    );
+
+    pfb_clock_gate u_sums_low_gate (
+      .clk(clk),
+      .enable((buffer_here & (buffer_tag[3].phase == 2'd1)) | sums_clear),
+      .scan_en(scan_en),
+      .gclk(sums_low_clk)
+    );
+
+    pfb_clock_gate u_aid_gate (
+      .clk(clk),
+      .enable(buffer_here & buffer_tag[3].phase[1]),
+      .scan_en(scan_en),
+      .gclk(aid_clk)
+    );
+
+    pfb_clock_gate u_state_high_gate (
+      .clk(clk),
+      .enable(state_here & (state_tag[2].phase == 2'd0)),
+      .scan_en(scan_en),
+      .gclk(state_high_clk)
+    );
+
+    pfb_clock_gate u_state_low_gate (
+      .clk(clk),
+      .enable(state_here & (state_tag[2].phase != 2'd0)),
+      .scan_en(scan_en),
+      .gclk(state_low_clk)
+    );
+
+    pfb_clock_gate u_noise_gate (
+      .clk(clk),
+      .enable(noise_all | noise_here | noise_clear),
+      .scan_en(scan_en),
+      .gclk(noise_clk)
+    );
+
+    always_ff @(posedge sums_high_clk) begin
+      sums_high <= buffer_here ? buf_dout[56:0] : '0;
     end
-    if (state_tag[2].valid) begin
-      if (state_tag[2].phase == 2'd0) begin
-        stage_state[state_tag[2].lane][119:56] <= state_dout;
+
+    always_ff @(posedge sums_low_clk) begin
+      sums_low <= buffer_here ? buf_dout[62:0] : '0;
+    end
+
+    always_ff @(posedge aid_clk) begin
+      aid_value <= buf_dout[47:0];
+    end
+
+    always_ff @(posedge state_high_clk) begin
+      state_high <= state_dout;
+    end
+
+    always_ff @(posedge state_low_clk) begin
+      state_low <= state_dout[63:8];
+    end
+
+    always_ff @(posedge noise_clk) begin
+      if (noise_all) begin
+        noise_value <= cn0_noise[l];
+      end else if (noise_here) begin
+        noise_value <= noise_dout;
       end else begin
-        stage_state[state_tag[2].lane][55:0] <= state_dout[63:8];
+        noise_value <= '0;
       end
     end
-    if (cn0_valid && job_waiting) begin
-      stage_noise <= cn0_noise;
-    end else if (noise_tag[2].valid) begin
-      stage_noise[noise_tag[2].lane] <= noise_dout;
-    end else if (fetch_go) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (!startable[l]) begin
-          stage_noise[l] <= '0;
-        end
-      end
-    end
+
+    assign stage_sums[l] = {sums_high, sums_low};
+    assign stage_aid[l] = aid_value;
+    assign stage_state[l] = {state_high, state_low};
+    assign stage_noise[l] = noise_value;
   end
 
   logic [LANES-1:0] head_aided;

@@ -40,3 +40,8 @@ extra_rules = false
 what = "latch"
 names = ["scan_lockup_7"]
 reason = "lockup latch where the register file's scan chain passes from clk to cfg_clk"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "reg_addr[1:0] is the byte offset inside a 32-bit register word, and no register is wider than 24 bits (register map of the interface specification)"
