@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/timing
 FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds equivalence early check image ci clean
+.PHONY: all synth floorplan place cts route eco final gds views equivalence early check image ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,6 +91,32 @@ $(FINAL_DIR)/pfb.gds: $(FINAL_DIR)/pfb.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/pfb.def $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -3 $(FINAL_DIR)/gds.log
 
+# Hand-off views of the final layout and their checks
+export VIEWS_DIR = $(BUILD)/views
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pfb_fast.lib pfb_slow.spef \
+	pfb_fast.spef pfb_func.sdc pfb_shift.sdc)
+
+views: $(VIEW_FILES)
+	openroad -exit -no_splash -threads $(THREADS) flow/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
+	sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/check_views.log; exit 1; }
+	grep -h '^views:' $(VIEWS_DIR)/check_abstract.log $(VIEWS_DIR)/check_views.log
+
+$(VIEWS_DIR)/pfb.lef $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_power.v &: $(FINAL_DIR)/pfb.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/layout.log)
+
+$(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef: $(FINAL_DIR)/pfb.odb flow/views.tcl flow/views.sdc $(SDC_FILE)
+	mkdir -p $(VIEWS_DIR)
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/$*.log)
+
+$(VIEWS_DIR)/pfb_%.sdc: $(VIEWS_DIR)/pfb_slow.spef $(VIEWS_DIR)/pfb_fast.spef flow/views.tcl $(SDC_FILE)
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/$*.log)
+
+$(VIEWS_DIR)/pfb.lef $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_power.v: export VIEWS_STEP = layout
+$(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef $(VIEWS_DIR)/pfb_%.sdc: export VIEWS_STEP = $*
+
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_DIR)/pfb.odb
 	$(equivalence)
@@ -102,6 +128,10 @@ early: $(PLACE_DIR)/pfb.odb
 # Floorplan and scan targets
 check: $(PLACE_DIR)/pfb.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/pfb.def --floorplan $(FLOORPLAN_DIR)/pfb.def --scan
+
+# The same on the final layout
+check-final: $(FINAL_DIR)/pfb.odb
+	python3 scripts/check_floorplan.py $(FINAL_DIR)/pfb.def --floorplan $(FLOORPLAN_DIR)/pfb.def --scan
 
 # Layout picture for the documents
 image: doc/pfb_placed.png
@@ -120,6 +150,7 @@ ci:
 	$(MAKE) check
 	$(MAKE) equivalence
 	$(MAKE) early
+	$(MAKE) xcheck
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR)

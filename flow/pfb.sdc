@@ -47,14 +47,19 @@ set_load 0.020 [all_outputs]
 set_max_fanout 8 [current_design]
 
 # Crossings between clk and cfg_clk
-# The two clocks are asynchronous. Every path between them either enters a
-# pfb_sync stage or carries the held configuration or status set, which the
-# four-phase handshake keeps stable for several cycles of both clocks, so a
-# bound of one compute period with no hold check is sufficient.
-set_max_delay 6.788 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_max_delay 6.788 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
-set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+if {$mode eq "func"} {
+    # The two clocks are asynchronous. Every path between them either enters a
+    # pfb_sync stage or carries the held configuration or status set, which the
+    # four-phase handshake keeps stable for several cycles of both clocks, so a
+    # bound of one compute period with no hold check is sufficient.
+    set_max_delay 6.788 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]
+    set_max_delay 6.788 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
+    set_false_path -hold -from [get_clocks clk] -to [get_clocks cfg_clk]
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+}
+# In shift the tester drives both clock ports from one 25 MHz source in
+# phase, so paths between them, the lockup latch's among them, are timed
+# as within one clock.
 
 source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
@@ -102,12 +107,17 @@ if {$mode eq "func"} {
     set_output_delay {*}$on_clk -min 0.0 $ports
 
     # Test ports
+    # The last chain ends on the register file's flops, so scan_out[7]
+    # belongs to cfg_clk as in shift.
     set ports [get_ports {test_mode scan_en scan_in[*]}]
     set_input_delay {*}$on_clk -max 3.4 $ports
     set_input_delay {*}$on_clk -min 0.0 $ports
-    set ports [get_ports {scan_out[*]}]
+    set ports [get_ports {{scan_out[0]} {scan_out[1]} {scan_out[2]} {scan_out[3]} {scan_out[4]} {scan_out[5]} {scan_out[6]}}]
     set_output_delay {*}$on_clk -max 3.4 $ports
     set_output_delay {*}$on_clk -min 0.0 $ports
+    set ports [get_ports {scan_out[7]}]
+    set_output_delay {*}$on_cfg_clk -max 3.4 $ports
+    set_output_delay {*}$on_cfg_clk -min 0.0 $ports
 } else {
     # Ports on clk
     set ports [get_ports {meas_valid meas_data[*] aid_valid aid_data[*] res_ready bist_en bist_sel[*] bist_men bist_wen bist_ren bist_addr[*] bist_din[*] bist_bm[*] test_mode scan_en scan_in[*]}]

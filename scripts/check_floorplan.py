@@ -297,7 +297,7 @@ def check_layers(report, design, top_layer):
 
 def trace_chains(design, count):
     """Flop counts of the chains scan_in[i] to scan_out[i], or None where a chain is not stitched.
-    Links may pass buffers, and a chain may pass one lockup latch."""
+    Links may pass buffers and inverters, and a chain may pass one lockup latch."""
     masters = {c[0]: c[1] for c in design.components}
     sinks = defaultdict(list)
     outputs = {}
@@ -309,9 +309,9 @@ def trace_chains(design, count):
                 sinks[net].append(("PIN", pin.replace("\\", "")))
                 continue
             master = masters.get(inst, "")
-            if pin in ("Q", "X"):
+            if pin in ("Q", "X", "Y"):
                 outputs[(inst, pin)] = net
-            if pin == "SCD" or (pin == "D" and "dllrq" in master) or (pin == "A" and re.search(r"_(buf|dlygate)", master)):
+            if pin == "SCD" or (pin == "D" and "dllrq" in master) or (pin == "A" and re.search(r"_(buf|inv|dlygate)", master)):
                 sinks[net].append((inst, pin))
 
     def reach(net):
@@ -322,7 +322,7 @@ def trace_chains(design, count):
                 if inst == "PIN":
                     ports.append(pin)
                 elif pin == "A":
-                    following = outputs.get((inst, "X"))
+                    following = outputs.get((inst, "X")) or outputs.get((inst, "Y"))
                     if following:
                         queue.append(following)
                 else:
