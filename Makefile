@@ -101,6 +101,7 @@ views: $(VIEW_FILES)
 		|| { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
 	sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_views.log; exit 1; }
+	! grep -E '^Warning' $(VIEWS_DIR)/check_views.log
 	grep -h '^views:' $(VIEWS_DIR)/check_abstract.log $(VIEWS_DIR)/check_views.log
 
 $(VIEWS_DIR)/pfb.lef $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_power.v &: $(FINAL_DIR)/pfb.odb flow/views.tcl
