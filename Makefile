@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/timing
 FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views equivalence early check image ci clean
+.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -83,6 +83,10 @@ $(FINAL_DIR)/pfb.odb: $(ECO_DIR)/pfb.odb $(FINAL_SCRIPTS) $(SDC_FILE) flow/confi
 	mkdir -p $(FINAL_DIR)
 	$(call layout,flow/finish.tcl,$(FINAL_DIR)/final.log)
 	cat $(FINAL_DIR)/slack.rpt
+
+# IR feed points of the sign-off configuration, from the final layout's straps
+power-sources: $(FINAL_DIR)/pfb.odb scripts/feed_points.py
+	python3 scripts/feed_points.py $(FINAL_DIR)/pfb.def -o signoff/pfb_power.toml
 
 # Layout stream with the kit's cells and SRAMs
 gds: $(FINAL_DIR)/pfb.gds

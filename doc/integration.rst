@@ -11,8 +11,8 @@ Outline and pins
 
 The block is an L. Its bounding box is 1.3 times as wide as it is tall, and
 the notch at the top right (35% of the width, 40% of the height) is left for
-the correlator bank. The die is 2807.04 x 2158.38 um with a notch of
-982.56 x 861.84 um. The abstract LEF carries the L as its outline with the
+the correlator bank. The die is 2794.08 x 2150.82 um with a notch of
+977.76 x 861.84 um. The abstract LEF carries the L as its outline with the
 notch obstructed on every layer.
 
 =================================  ==============================  ===============
@@ -33,7 +33,8 @@ Supplies and IR drop
 ====================
 
 The block's supply pins are its TopMetal1 straps, which run north to south,
-4 um wide, at a 100 um pitch, alternating VDD and VSS. The standard-cell rows
+4 um wide, with VDD and VSS alternating every 50 um, so each net's straps lie
+100 um apart. The standard-cell rows
 hang from them by via stacks on every Metal1 rail. Metal5 stripes cross the
 SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on
 VSS) and join the TopMetal1 straps above them.

@@ -527,13 +527,29 @@ south. The noise bank lies along the top edge at the west end with the C/N0
 estimator under it. The register file, the crossing and the BIST registers
 sit by the left edge.
 
+Power grid
+----------
+
+The rows' Metal1 rails hang from TopMetal1 straps that run north to south,
+4 um wide, VDD and VSS alternating every 50 um. These straps are the block's
+supply pins. Metal5 stripes run east to west only over the SRAMs, where they
+cross every macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD,
+``VSS!`` on VSS) and join the straps above. The plan's Metal5 stripes over
+the rows were dropped: Metal5 runs parallel to the rails, and a stripe over a
+row cut the rails' via stacks to TopMetal1. TopMetal2 is left to the chip.
+
 Clock tree
 ----------
 
-One tree serves ``clk`` and a small one ``cfg_clk``. The macros' clock pins
-lead their channel registers by a designed skew of about 1 ns at the slow
-corner, so that the SRAM inputs' hold of up to 1.25 ns needs few delay cells
-(review item R6).
+One tree serves ``clk`` and a small one ``cfg_clk``, with at most eight
+loads on any buffer. The macros' clock pins lead their channel registers by
+a designed skew of about 1 ns at the slow corner, so that the SRAM inputs'
+hold of up to 1.25 ns needs few delay cells (review item R6). Each macro's
+two clock pins are taken off the tree before it is built and hung afterwards
+on a two-buffer branch, tapped at the level of the tree nearest a 1.0 ns lead
+over that macro's registers. The lead also widens the window of the
+5.3 to 5.6 ns read path, at the cost of the macros' input setup, where they
+have about 5 ns to spare.
 
 Size
 ====
@@ -546,6 +562,23 @@ the sequencer and the crossing take most of the rest. The kit has no flop
 without a reset, so every slice bit costs 49 um2.
 
 ``LANES`` is 4, because three lanes serve only 96 of the 128 channels and
-still come to 2.8 times the estimate. With the macros' 563,000 um2, the die
-at 52% utilization of the L-shaped core is 2807 x 2158 um, with a notch of
-983 x 862 um.
+still come to 2.8 times the estimate. Clock gates on the crossing's held sets
+and the sequencer's staging words later took the count to 97,140 cells
+(1.77 mm2).
+
+Frozen outline
+--------------
+
+The outline was frozen at RTL freeze from the synthesized cells with scan
+flops (2,071,051 um2) and the seven macros (562,941 um2) at 52% starting
+utilization of the L-shaped core:
+
+============================  ======================================
+item                          value
+============================  ======================================
+bounding box                  2794.08 x 2150.82 um, 6,009,563 um2
+notch (top right)             977.76 x 861.84 um, 842,673 um2
+L-shaped die                  5,166,890 um2
+L-shaped core (10 um inset)   5,068,392 um2
+starting utilization          52.0% (2,633,992 um2 of cells and macros)
+============================  ======================================

@@ -25,6 +25,51 @@ global_route -start_incremental
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# Buffers and inverters whose outputs drive nothing
+# Repair can move every load of an inverter elsewhere and leave the cell in
+# place. It then serves no function, so it goes, and the nets at its inputs
+# are routed again.
+set removed 0
+foreach inst [$block getInsts] {
+    if {![regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]]} {
+        continue
+    }
+    set loaded 0
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$iterm isOutputSignal]} {
+            if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                set loaded 1
+            }
+        } else {
+            lappend inputs $net
+        }
+    }
+    if {!$loaded} {
+        foreach net $inputs {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$iterm isOutputSignal]} {
+                $iterm disconnect
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+}
+puts "eco: $removed unloaded buffers and inverters removed"
 detailed_placement
 global_route -end_incremental -guide_file $out/pfb.guide
 puts "eco: [expr {[llength [$block getInsts]] - $count}] cells added"

@@ -60,6 +60,13 @@ if {$mode eq "func"} {
 # In shift the tester drives both clock ports from one 25 MHz source in
 # phase, so paths between them, the lockup latch's among them, are timed
 # as within one clock.
+if {$mode eq "shift"} {
+    # With scan_en at 1 every flop loads its scan input, so a functional path
+    # from cfg_clk into clk is never captured in shift. The only scan link
+    # between the clocks runs the other way, from clk to cfg_clk through the
+    # lockup latch (chain 7), so no hold check that shift needs is lost.
+    set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
+}
 
 source /opt/signoff/sdc.tcl
 set on_clk [at_mean_arrival clk]
