@@ -15,14 +15,14 @@ export ECO_DIR = $(BUILD)/eco
 export EQ_DIR = $(BUILD)/equivalence
 export SYNTH_NETLIST = $(SYNTH_DIR)/pfb.v
 
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl flow/scan_swap.tcl \
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl flow/via_resistance.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/constraints.tcl flow/clock_taps.tcl flow/clock_latency.tcl \
+CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/clock_taps.tcl flow/clock_latency.tcl \
 	flow/timing_report.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
-FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/timing_report.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
+FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 
 .PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image ci clean
 .DELETE_ON_ERROR:
@@ -100,7 +100,7 @@ export VIEWS_DIR = $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pfb_fast.lib pfb_slow.spef \
 	pfb_fast.spef pfb_func.sdc pfb_shift.sdc)
 
-views: $(VIEW_FILES)
+views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds
 	openroad -exit -no_splash -threads $(THREADS) flow/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
 	sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
@@ -112,7 +112,7 @@ $(VIEWS_DIR)/pfb.lef $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_power.v &: $(FINAL_DIR)
 	mkdir -p $(VIEWS_DIR)
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/layout.log)
 
-$(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef: $(FINAL_DIR)/pfb.odb flow/views.tcl flow/views.sdc $(SDC_FILE)
+$(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef: $(FINAL_DIR)/pfb.odb flow/views.tcl flow/via_resistance.tcl flow/views.sdc $(SDC_FILE)
 	mkdir -p $(VIEWS_DIR)
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/$*.log)
 

@@ -81,7 +81,7 @@ export ANTENNA_MARGIN = 10
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ECO
-export ECO_SETUP_MARGIN = 0.2
+export ECO_SETUP_MARGIN = 0.3
 export ECO_ELECTRICAL_MARGIN = 10
 
 # Fill and stream

@@ -2,4 +2,5 @@
 
 read_sdc $::env(SDC_FILE)
 source $::env(RC_FILE)
+source flow/via_resistance.tcl
 set_dont_use $::env(DONT_USE_CELLS)

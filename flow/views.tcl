@@ -40,17 +40,7 @@ if {$step eq "layout"} {
     write_verilog -include_pwr_gnd $out/pfb_power.v
 
 } elseif {$step in {slow fast}} {
-    # Via resistance
-    # The database holds the estimates of the platform's setRC.tcl (2 ohm a
-    # via), which extraction would take. Sign-off takes the kit's LEF values.
-    set file [open $::env(TECH_LEF)]
-    set lef [read $file]
-    close $file
-    foreach {-> name body} [regexp -all -inline {\nLAYER\s+(\w+)\s*\n(.*?)\nEND\s+\1\M} $lef] {
-        if {[regexp {TYPE\s+CUT} $body] && [regexp {\n\s*RESISTANCE\s+([0-9.]+)} $body -> ohms]} {
-            [[ord::get_db_tech] findLayer $name] setResistance $ohms
-        }
-    }
+    source flow/via_resistance.tcl
 
     # Parasitics
     # The platform's rules are nominal only. As in sign-off, the slow corner
