@@ -64,8 +64,9 @@ are the ``+case=`` runs of ``design.json``; model tests are in
      - serious
      - The macros' clock pins lead their channel registers by about 1 ns.
        Channels keep 80 um of rows.
-     - post-tree timing report of macro latency against registers at both
-       corners (not yet run).
+     - ``build/cts/macro_skew.rpt`` of ``make cts``: each macro's clock lead
+       over its registers at both corners and the hold cells of each bank
+       channel (runs/005).
    * - R7
      - A toggle handshake with one domain reset leaves the two sides on
        different sets, loses a write made during a compute reset, and
@@ -91,15 +92,16 @@ are the ``+case=`` runs of ``design.json``; model tests are in
      - Channel-valid flags are cleared by the reset, and a channel starts
        from the configuration at its next record. Macro enables take a
        clock-synchronized reset assertion. The reciprocal clamps S <= 0.
-     - bench ``resets`` run; gate-level runs from random SRAM contents
-       (not yet run).
+     - bench ``resets`` run; sign-off's gate-level runs from random and
+       all-ones starts, memories included.
    * - R10
      - ``bist_en`` rising during an intake write drops accepted records, and
        scan shift writes random data into every macro.
      - moderate
      - The wrappers force both enables low for a cycle around each change
        of ``A_BIST_EN``, and ``scan_en`` holds them low.
-     - bench ``bist`` run; scan shift simulation (not yet written).
+     - bench ``bist`` run; ``make scan-shift`` checks every macro enable
+       stays low through a shift of all eight chains.
    * - R11
      - At L = 3 a record for channel 100 lands on channel 4's covariance
        words.
@@ -132,7 +134,8 @@ are the ``+case=`` runs of ``design.json``; model tests are in
      - moderate
      - The 2.5% stays the block's own target at its supply pins. The
        integration notes state the feed points assumed.
-     - sign-off IR run with those feed points (not yet run).
+     - sign-off's IR run with those feed points (``signoff/pfb_power.toml``,
+       runs/006).
    * - R16
      - With lock-step lanes and no start rule, records of one lane fill its
        queue and hold ``meas_ready`` low while the other queues stay empty,

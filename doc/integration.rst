@@ -15,16 +15,16 @@ the correlator bank. The die is 2794.08 x 2150.82 um with a notch of
 977.76 x 861.84 um. The abstract LEF carries the L as its outline with the
 notch obstructed on every layer.
 
-=================================  ==============================  ===============
-pins                               edge                            layers
-=================================  ==============================  ===============
-``meas_*``                         notch bottom edge               Metal3 / Metal4
-``aid_*``                          notch west edge                 Metal3 / Metal4
-``res_*``, ``clk``, ``rst_n``      bottom edge                     Metal3 / Metal4
-``reg_*``, ``bist_*``, ``scan_*``, left edge                       Metal3 / Metal4
+=====================================  ==================  ===============
+pins                                   edge                layers
+=====================================  ==================  ===============
+``meas_*``                             notch bottom edge   Metal3 / Metal4
+``aid_*``                              notch west edge     Metal3 / Metal4
+``res_*``, ``clk``, ``rst_n``          bottom edge         Metal3 / Metal4
+``reg_*``, ``bist_*``, ``scan_*``,     left edge           Metal3 / Metal4
 ``test_mode``, ``cfg_clk``,
 ``cfg_rst_n``
-=================================  ==============================  ===============
+=====================================  ==================  ===============
 
 Signals use Metal1 to Metal5 inside the block. TopMetal2 is free over the
 whole block for the top level.

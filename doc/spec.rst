@@ -22,25 +22,25 @@ hierarchy, there is no hierarchy to flatten: sign-off times the block flat.
 Units
 =====
 
-=================  ==============================  =====================================================
-unit               module                          function
-=================  ==============================  =====================================================
-intake             ``pfb_intake``                  measurement and aiding ports, buffer writes,
-                                                   range check, aiding-valid flags
-sequencer          ``pfb_sequencer``               channel program, contexts, issue, channel-valid
-                                                   flags, start and retire of channels
-model unit         ``pfb_model``, ``pfb_cordic``   linearization and the Jacobian row of each update
-MAC lane (x L)     ``pfb_lane``, ``pfb_multiplier`` multiply, accumulate, round, register slice
-reciprocal         ``pfb_reciprocal``              1/S for each update, L requests at once
-C/N0 estimator     ``pfb_cn0``                     power averages, measurement noise R, C/N0 code
-result port        ``pfb_result``                  two-beat results, state write-back
-register file      ``pfb_regfile``                 register port on ``cfg_clk``
-crossing           ``pfb_cfg_cdc``                 configuration into ``clk``, status back
-wrappers           ``pfb_sram_256x64``,            macros with read-data register and BIST gating,
-                   ``pfb_sram_256x48``,            kit clock gate, synchronizers
+=================  ==================================  =====================================================
+unit               module                              function
+=================  ==================================  =====================================================
+intake             ``pfb_intake``                      measurement and aiding ports, buffer writes,
+                                                       range check, aiding-valid flags
+sequencer          ``pfb_sequencer``                   channel program, contexts, issue, channel-valid
+                                                       flags, start and retire of channels
+model unit         ``pfb_model``, ``pfb_cordic``       linearization and the Jacobian row of each update
+MAC lane (x L)     ``pfb_lane``, ``pfb_multiplier``    multiply, accumulate, round, register slice
+reciprocal         ``pfb_reciprocal``                  1/S for each update, L requests at once
+C/N0 estimator     ``pfb_cn0``                         power averages, measurement noise R, C/N0 code
+result port        ``pfb_result``                      two-beat results, state write-back
+register file      ``pfb_regfile``                     register port on ``cfg_clk``
+crossing           ``pfb_cfg_cdc``                     configuration into ``clk``, status back
+wrappers           ``pfb_sram_256x64``,                macros with read-data register and BIST gating,
+                   ``pfb_sram_256x48``,                kit clock gate, synchronizers
                    ``pfb_clock_gate``,
                    ``pfb_sync``, ``pfb_reset_sync``
-=================  ==============================  =====================================================
+=================  ==================================  =====================================================
 
 The lane count ``LANES`` (L) is a parameter of ``pfb``. The block serves
 ``min(128, 32 L)`` channels. It is 4 (see `Size`_).
@@ -461,12 +461,12 @@ more than 16 records ahead of another.
 Clocks, resets and modes
 ========================
 
-=========  ======  ========  ==========================================
-clock      port    period    domain
-=========  ======  ========  ==========================================
-clk        clk     6.788 ns  everything except the register file
-cfg_clk    cfg_clk 20 ns     register file and its side of the crossing
-=========  ======  ========  ==========================================
+=========  =========  ========  ==========================================
+clock      port       period    domain
+=========  =========  ========  ==========================================
+clk        clk        6.788 ns  everything except the register file
+cfg_clk    cfg_clk    20 ns     register file and its side of the crossing
+=========  =========  ========  ==========================================
 
 The two clocks are asynchronous. The configuration is held in ``cfg_clk``
 registers and crosses by a four-phase request and acknowledge, each through a
@@ -475,8 +475,7 @@ quiet: no channel in flight, no record queued, and ``meas_valid`` low for the
 last 64 cycles. An epoch therefore sees one configuration (review item R8).
 The first copy after either reset needs only the first two conditions,
 because the ready outputs are low until it lands and a sender that is already
-waiting cannot lower ``meas_valid``.
-Status counters cross back the same way.
+waiting cannot lower ``meas_valid``. Status counters cross back the same way.
 
 Each domain has its own reset, asserted asynchronously and released through a
 two-flop synchronizer (``pfb_reset_sync``), and each side receives the other's

@@ -17,21 +17,21 @@ LANES    cells     flops   buf/inv   area (um2)
 
 By unit at four lanes:
 
-============  =======  ======  ==========
-unit          cells    flops   area (um2)
-============  =======  ======  ==========
-lanes (4)     41,294   9,052   770,487
-sequencer     13,709   2,519   224,380
-model unit    14,000   2,489   233,627
-reciprocal    8,428    1,050   124,630
-C/N0          8,427    1,086   121,379
-intake        4,063    1,093   79,181
-result        2,147    555     40,532
-register file 1,038    330     23,063
-crossing      3,885    1,058   77,409
-wrappers      2,580    1,268   72,938
-top level     2,216    423     36,064
-============  =======  ======  ==========
+==============  =======  ======  ==========
+unit            cells    flops   area (um2)
+==============  =======  ======  ==========
+lanes (4)       41,294   9,052   770,487
+sequencer       13,709   2,519   224,380
+model unit      14,000   2,489   233,627
+reciprocal      8,428    1,050   124,630
+C/N0            8,427    1,086   121,379
+intake          4,063    1,093   79,181
+result          2,147    555     40,532
+register file   1,038    330     23,063
+crossing        3,885    1,058   77,409
+wrappers        2,580    1,268   72,938
+top level       2,216    423     36,064
+==============  =======  ======  ==========
 
 The plan estimated 31,000 cells and 9,000 flops. Every lane count comes out
 near three times that. The lanes are 41% of the cells. The rest is the shared

@@ -39,8 +39,8 @@ bank read and write in one cycle                                498     290
 end of the epoch, one slot left                                 115     109
 gap before the P or final block                                 62      125
 other                                                           151     106
-total idle (utilization)                                        2,507   1,198
-                                                                (83.8%) (91.5%)
+total idle                                                      2,507   1,198
+lane utilization                                                83.8%   91.5%
 ==============================================================  ======  =====
 
 Two causes were fixed in the sequencer. The K block waited for the

@@ -4,14 +4,19 @@ Runs
 
 One row for each run that decided something; its record is the file named in
 the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
-derates and 200 ps uncertainty; hold, overflow and DRC figures come only
-once the flow routes.
+derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
+global-route edges over the physical tracks, with the edges over the router's
+reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
+flow's own; run 006 is sign-off's.
 
-====  ==========  ========  =================  ========  ========  =====  ========  =====  ==========  ============================
-run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold   overflow  DRC    area (um2)  record
-====  ==========  ========  =================  ========  ========  =====  ========  =====  ==========  ============================
-001   2026-12-21  30cc955   synthesis          n/a       n/a       n/a    n/a       n/a    1,803,691   001_first_synthesis.rst
-002   2026-12-21  d694147   RTL bench          n/a       n/a       n/a    n/a       n/a    n/a         002_window.rst
-003   2026-12-21  30cc955   detailed place     -0.911    -15.48    n/a    n/a       n/a    1,803,691   003_first_placement.rst
-004   2026-12-21  b004fee   detailed place     +0.350    0         n/a    n/a       n/a    1,808,210   004_placement_closure.rst
-====  ==========  ========  =================  ========  ========  =====  ========  =====  ==========  ============================
+====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
+run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow  DRC    area (um2)  record
+====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
+001   2026-12-21  30cc955   synthesis          n/a       n/a       n/a      n/a       n/a    1,803,691   001_first_synthesis.rst
+002   2026-12-21  d694147   RTL bench          n/a       n/a       n/a      n/a       n/a    n/a         002_window.rst
+003   2026-12-21  30cc955   detailed place     -0.911    -15.48    n/a      n/a       n/a    1,803,691   003_first_placement.rst
+004   2026-12-21  b004fee   detailed place     +0.350    0         n/a      n/a       n/a    1,808,210   004_placement_closure.rst
+005   2026-12-21  ae8110f   GDS (flow)         +0.545    0         +0.082   0 (76)    n/a    1,766,393   005_back_end.rst
+006   2026-12-21  e3682bd   SIGNOFF PASS       +0.095    0         +0.063   0         0      1,766,393   006_signoff.rst
+007   2026-12-21  e3682bd   mutants            n/a       n/a       n/a      n/a       n/a    n/a         007_mutants.rst
+====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
