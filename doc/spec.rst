@@ -190,6 +190,12 @@ Row of update k, for each lane::
 ``dr * gc`` is a selection (gc, its saturated negation, or 0). The row has no
 ``rate`` column, because the sums do not depend on the rate within an epoch.
 
+The model unit has two CORDICs (even and odd lanes) and one pipelined
+multiplier, which serves rows ahead of linearizations. At four lanes the
+linearization of a slot and its first row take 104 cycles and a later row 27,
+when the unit has no other work; a row queued behind the other slot's takes
+up to 47. The unit keeps tau and the eight products of each lane and context.
+
 The reciprocal
 --------------
 
