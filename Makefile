@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_re
 FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed ci clean
+.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed signoff ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -155,6 +155,11 @@ doc/pfb_routed.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 		openroad -exit -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/image.log; exit 1; }
 	magick $(FINAL_DIR)/pfb.png -colors 64 PNG8:$@
+
+# Whole sign-off from the committed sources: layout, views, the project's own
+# checks on the final layout, then the sign-off command
+signoff: views check-final scan-shift xcheck
+	signoff run signoff/pfb.toml -D build=$(BUILD)
 
 # Every landing
 ci:
