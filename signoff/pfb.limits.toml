@@ -85,3 +85,8 @@ max = 14700
 [[goal]]
 figure = "bench_channels_served"
 min = 128
+
+# Frozen outline: bounding box of the L at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6010000
