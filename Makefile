@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_re
 FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed signoff ci clean
+.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed signoff release ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -158,8 +158,15 @@ doc/pfb_routed.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 
 # Whole sign-off from the committed sources: layout, views, the project's own
 # checks on the final layout, then the sign-off command
+# (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
+SIGNOFF_FLAGS ?=
+
 signoff: views check-final scan-shift xcheck
-	signoff run signoff/pfb.toml -D build=$(BUILD)
+	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+
+# Release bars on the build that make signoff left: nothing may stand open
+release:
+	signoff run signoff/pfb.toml -D build=$(BUILD) --release
 
 # Every landing
 ci:
