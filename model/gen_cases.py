@@ -78,6 +78,7 @@ class Case:
         self.cycles = 0
         self.results = 0
         self.ready = 100
+        self.gap = 100
 
     def command(self, opcode, operand=0):
         self.lines.append(f"{opcode:03x}{operand:032x}")
@@ -120,11 +121,14 @@ class Case:
     def advance_unaided(self, channel):
         self.signal(channel).advance()
 
-    def epoch(self, channels, scale=SUM_SCALE, sums=None, stalls=None):
+    def epoch(self, channels, scale=SUM_SCALE, sums=None, stalls=None, measured=False, figures=False):
         """Expected results first, then the records back to back.
 
         stalls maps a record index to a number of cycles for which res_ready
-        is held low, with no records offered, before that record.
+        is held low, with no records offered, before that record. A measured
+        epoch has its window held to the schedule model's, so it must start
+        idle, run at the full input rate with res_ready high, and be followed
+        by nothing but a drain. figures makes its window the run's figure.
         """
         records = []
         expected = []
@@ -138,6 +142,12 @@ class Case:
         for beat0, beat1 in expected:
             self.command(EXPECT, beat0)
             self.command(EXPECT_BEAT1, beat1)
+        model_window = window(list(channels))["window"] if channels else 0
+        if measured:
+            if stalls or self.ready != 100 or self.gap != 100 or self.discarding:
+                raise AssertionError(f"{self.name}: a measured epoch needs full rate and no stalls")
+            tolerance = window_tolerance(model_window)
+            self.command(EPOCH_MARK, (tolerance << 64) | (model_window << 32) | (int(figures) << 1) | 1)
         stalls = stalls or {}
         for index, record in enumerate(records + [None]):
             if index in stalls:
@@ -146,8 +156,10 @@ class Case:
                 self.command(READY_MODE, self.ready)
             if record is not None:
                 self.command(MEAS, record)
+        if measured:
+            self.command(EPOCH_MARK, 0)
         self.results += len(expected)
-        self.cycles += window(list(channels))["window"] if channels else 0
+        self.cycles += model_window
 
     def quiet(self, cycles=QUIET_CYCLES):
         """Drain and idle long enough for a configuration copy to land."""
@@ -164,6 +176,10 @@ class Case:
         self.command(READY_MODE, percent)
         self.ready = percent
 
+    def meas_gap(self, percent):
+        self.command(MEAS_GAP, percent)
+        self.gap = percent
+
     def discard(self, on):
         self.command(DISCARD, int(on))
         self.discarding = on
@@ -178,6 +194,17 @@ class Case:
     def text(self):
         self.command(END)
         return "\n".join(self.lines) + "\n"
+
+
+def window_tolerance(model_window):
+    """Cycles by which a measured window may exceed the schedule model's.
+
+    The model leaves out some start-up and read-out cycles and runs from 60
+    to 125 cycles short of the RTL on the epochs of these cases, so we allow
+    100 cycles and half a percent. It is pessimistic where one lane's queue
+    fills first, which the check does not mind.
+    """
+    return 100 + model_window // 200
 
 
 def aid_all(case, channels):
@@ -327,11 +354,7 @@ def workload():
     for epoch in range(3):
         case.comment(f"epoch {epoch}")
         aid_all(case, channels)
-        if epoch == 1:
-            case.command(EPOCH_MARK, 1)
-        case.epoch(channels)
-        if epoch == 1:
-            case.command(EPOCH_MARK, 0)
+        case.epoch(channels, measured=True, figures=epoch == 1)
         case.quiet()
     case.quiet(STATUS_CYCLES)
     for name in ("RESULTS", "UNAIDED", "MEAS_DROPPED", "AID_DROPPED", "SATURATED", "RECIP_CLAMPED"):
@@ -342,7 +365,7 @@ def workload():
 def backpressure():
     case = Case("backpressure", 2, "res_ready 40 % and meas_valid 50 %, then lanes unevenly loaded")
     case.ready_mode(40)
-    case.command(MEAS_GAP, 50)
+    case.meas_gap(50)
     channels = list(range(128))
     case.comment("all lanes")
     aid_all(case, channels)
@@ -359,7 +382,7 @@ def backpressure():
 
     case.comment("res_ready low for hundreds of cycles at points of an epoch, with the lane queues full")
     case.ready_mode(100)
-    case.command(MEAS_GAP, 100)
+    case.meas_gap(100)
     aid_all(case, channels)
     case.epoch(channels, stalls={0: 200, 6: 300, 50: 400, 67: 250, 70: 300, 76: 200, 81: 300, 87: 250, 93: 400,
                                  101: 350, 108: 250, 115: 200, 128: 300})
@@ -377,7 +400,7 @@ def aiding():
     aid_all(case, channels[:24])
     for channel in channels[24:]:
         case.advance_unaided(channel)
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet()
 
     case.comment("aiding of channels 0 to 15 sent after the records: it waits and serves the next epoch")
@@ -392,7 +415,7 @@ def aiding():
     case.aid(21, (-0.25, 0.03125))
     case.aid(21)
     case.aid(16)
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("UNAIDED")
     case.expect_register("AID_DROPPED", 0)
@@ -409,7 +432,7 @@ def resets():
 
     case.comment("reference epoch")
     aid_all(case, channels)
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet()
 
     case.comment("compute reset in mid-traffic, register write during the reset")
@@ -424,7 +447,7 @@ def resets():
 
     case.comment("every channel starts fresh and uses Q_PHI")
     aid_all(case, channels[::2])
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("RESULTS", 32)
     case.expect_register("UNAIDED", 16)
@@ -449,13 +472,13 @@ def resets():
 
     case.comment("the next epoch uses the reset values")
     aid_all(case, channels)
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet()
 
     case.comment("records presented right after a compute reset")
     case.command(COMPUTE_RESET, 10)
     case.pfb.compute_reset()
-    case.epoch(channels[:8])
+    case.epoch(channels[:8], measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("RESULTS", 8)
     case.expect_register("UNAIDED", 8)
@@ -475,7 +498,7 @@ def config_midepoch():
 
     case.comment("new set; sums doubled to keep z at the same scale")
     aid_all(case, channels)
-    case.epoch(channels, scale=2 * SUM_SCALE)
+    case.epoch(channels, scale=2 * SUM_SCALE, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("Q_TAU", 0x000800)
     case.expect_register("MEAS_SHIFT", 6)
@@ -488,7 +511,7 @@ def bist():
     case = Case("bist", 6, "BIST entered in mid-traffic, every macro written and read, then fresh channels")
     channels = list(range(32))
     aid_all(case, channels)
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet()
 
     case.comment("BIST in mid-traffic")
@@ -511,7 +534,7 @@ def bist():
 
     case.comment("every channel starts fresh; the first aiding record waits as bist_en falls")
     aid_all(case, channels[1::2])
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet()
 
     case.comment("a short BIST session from idle, then a record waiting as bist_en falls")
@@ -521,7 +544,7 @@ def bist():
     case.bist(1, 0x40, False, 0)
     case.command(BIST_MODE, 0)
     case.pfb.bist_mode(False)
-    case.epoch(channels[:8])
+    case.epoch(channels[:8], measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("UNAIDED", 16 + 8)
     return case
@@ -538,13 +561,13 @@ def range_order():
     first = list(range(0, 64, 4))
     rest = [channel for channel in range(64) if channel % 4] + [127]
     aid_all(case, first + rest)
-    case.epoch(first + rest)
+    case.epoch(first + rest, measured=True)
     case.quiet()
 
     case.comment("channels 0 to 9 out of order, 5 twice back to back, 9 twice in the epoch")
     order = [0, 4, 1, 2, 3, 5, 5, 6, 9, 7, 8, 9, 127]
     aid_all(case, [0, 1, 2, 3, 4, 5, 9, 127])
-    case.epoch(order)
+    case.epoch(order, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("MEAS_DROPPED", 0)
     case.expect_register("RESULTS", len(first + rest) + len(order))
@@ -562,7 +585,7 @@ def saturation():
     sums = []
     for channel in channels:
         sums.append([case.rng.choice((full, -full - 1, full // 2, -(full // 3), 1, -1)) for _ in range(6)])
-    case.epoch(channels, sums=sums)
+    case.epoch(channels, sums=sums, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("SATURATED")
     case.expect_register("RECIP_CLAMPED")
@@ -580,7 +603,7 @@ def saturation():
     case.quiet()
     channels = list(range(16, 32))
     aid_all(case, channels[::2])
-    case.epoch(channels)
+    case.epoch(channels, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("SATURATED")
     case.expect_register("RECIP_CLAMPED")
@@ -593,7 +616,7 @@ def saturation():
     channels = list(range(32, 64))
     aid_all(case, channels)
     sums = [rounding_edge_sums(case.pfb, case.signal(channel), 256 if channel % 2 else -256) for channel in channels]
-    case.epoch(channels, sums=sums)
+    case.epoch(channels, sums=sums, measured=True)
     case.quiet(STATUS_CYCLES)
     case.expect_register("RESULTS", 64)
     return case

@@ -181,15 +181,25 @@ module pfb_tb;
   logic [31:0] ready_random;
   logic [31:0] gap_random;
 
-  // epoch window
+  // epoch windows
   bit window_armed = 1'b0;
   bit window_started = 1'b0;
-  bit window_closed = 1'b0;
+  bit window_figures = 1'b0;
   longint window_start = 0;
   longint window_last_beat = 0;
   realtime window_start_time = 0;
   realtime window_end_time = 0;
   bit [127:0] window_channels = '0;
+  longint window_model = 0;
+  longint window_tolerance = 0;
+  int unsigned window_count = 0;
+
+  // the epoch whose window gives the run's figures
+  bit figures_taken = 1'b0;
+  longint figure_window = 0;
+  int unsigned figure_channels = 0;
+  realtime figure_start_time = 0;
+  realtime figure_end_time = 0;
 
   // compute reset in the background
   bit reset_pending = 1'b0;
@@ -207,11 +217,11 @@ module pfb_tb;
     finished = 1'b1;
     $display("results matched %0d, discarded %0d, measurements sent %0d, cycles %0d",
              matched, discarded, meas_sent, cycle);
-    if (window_closed) begin
-      $display("FIGURE dump_to_result_cycles %0d", window_last_beat - window_start);
-      $display("FIGURE channels_served %0d", $countones(window_channels));
-      $display("FIGURE epoch_start_ns %0d", longint'(window_start_time));
-      $display("FIGURE epoch_end_ns %0d", longint'(window_end_time));
+    if (figures_taken) begin
+      $display("FIGURE dump_to_result_cycles %0d", figure_window);
+      $display("FIGURE channels_served %0d", figure_channels);
+      $display("FIGURE epoch_start_ns %0d", longint'(figure_start_time));
+      $display("FIGURE epoch_end_ns %0d", longint'(figure_end_time));
     end
     $display("FIGURE cycles %0d", cycle);
     if (errors == 0)
@@ -477,7 +487,7 @@ module pfb_tb;
         beat_pending = 1'b0;
         if (outstanding > 0)
           outstanding--;
-        if (window_started && !window_closed) begin
+        if (window_started) begin
           window_last_beat = cycle + 1;
           window_end_time = $realtime + clk_period_ns / 2.0;
           window_channels[pending_beat0[127:121]] = 1'b1;
@@ -737,9 +747,50 @@ module pfb_tb;
     repeat (END_GUARD) clk_step();
     if (beat_pending)
       error("a result stopped after its first beat");
-    if (window_armed && !window_closed)
+    if (window_armed)
       error("the measured epoch was never closed");
     finish_run();
+  endtask
+
+  // Epoch windows
+
+  task automatic open_window(input bit figures, input logic [31:0] model, input logic [31:0] tolerance);
+    window_armed = 1'b1;
+    window_started = 1'b0;
+    window_figures = figures;
+    window_channels = '0;
+    window_model = longint'(model);
+    window_tolerance = longint'(tolerance);
+  endtask
+
+  // The schedule model gives the window of the same traffic, and the RTL
+  // must come within the tolerance above it. A slower sequencer or result
+  // port fails here long before it reaches the specification's limit.
+  task automatic close_window();
+    longint measured;
+
+    drain("end of the measured epoch");
+    window_armed = 1'b0;
+    window_count++;
+    if (!window_started) begin
+      error($sformatf("measured epoch %0d took no record", window_count));
+      return;
+    end
+    measured = window_last_beat - window_start;
+    $display("epoch window %0d: %0d cycles, %0d channels, schedule model %0d, tolerance %0d",
+             window_count, measured, $countones(window_channels), window_model, window_tolerance);
+    if (window_model == 0)
+      error($sformatf("measured epoch %0d has no figure of the schedule model", window_count));
+    assert (measured <= window_model + window_tolerance)
+    else error($sformatf("epoch window %0d of %0d cycles exceeds the schedule model's %0d by more than %0d",
+                         window_count, measured, window_model, window_tolerance));
+    if (window_figures) begin
+      figures_taken = 1'b1;
+      figure_window = measured;
+      figure_channels = $countones(window_channels);
+      figure_start_time = window_start_time;
+      figure_end_time = window_end_time;
+    end
   endtask
 
   // Command interpreter
@@ -832,12 +883,10 @@ module pfb_tb;
         end
         OP_READY_MODE: ready_percent = int'(operand[7:0]);
         OP_EPOCH_MARK: begin
-          if (operand[0]) begin
-            window_armed = 1'b1;
-          end else begin
-            drain("end of the measured epoch");
-            window_closed = 1'b1;
-          end
+          if (operand[0])
+            open_window(operand[1], operand[63:32], operand[95:64]);
+          else
+            close_window();
         end
         OP_BIST: bist_access(operand[75:0]);
         OP_BIST_MODE: bist_mode(operand[0], next_timed(pc) inside {OP_MEAS, OP_AID});
