@@ -23,6 +23,13 @@ PIN_EDGES = [
 ]
 PIN_LAYERS = {"Metal3", "Metal4"}
 
+# Outline targets of the specification, which the settings must carry unchanged
+ASPECT = 1.3
+NOTCH_WIDTH = 0.35
+NOTCH_HEIGHT = 0.40
+UTILIZATION = 52.0
+SCAN_CHAINS = 8
+
 
 def setting(name):
     value = os.environ.get(name)
@@ -130,6 +137,29 @@ def check_utilization(report, design, target, tolerance, margin, macros):
     report.item("utilization", abs(share - target) <= tolerance,
                 f"{share:.1f}% of the L-shaped core ({cells:.0f} of {core:.0f} um2, macros included), target {target:g} +- {tolerance:g}%")
     return share
+
+
+def check_outline(report, design):
+    problems = []
+    for name, target in (("DIE_ASPECT", ASPECT), ("NOTCH_WIDTH", NOTCH_WIDTH), ("NOTCH_HEIGHT", NOTCH_HEIGHT),
+                         ("CORE_UTILIZATION", UTILIZATION)):
+        if abs(float(setting(name)) - target) > 1e-9:
+            problems.append(f"the settings have {name} = {setting(name)}, target {target:g}")
+    notch = design.notch()
+    if notch is None:
+        report.item("outline", False, "; ".join(problems + ["the die is not an L with a notch at the top right"]))
+        return
+    x0, y0, x1, y1 = design.bbox()
+    width, height = x1 - x0, y1 - y0
+    shares = ((x1 - notch[0]) / width, (y1 - notch[1]) / height)
+    # The die is snapped to the row and site grid, which moves each share by well under 0.5%
+    if abs(width / height / ASPECT - 1) > 0.01:
+        problems.append(f"the box is {width / height:.3f}:1")
+    if abs(shares[0] - NOTCH_WIDTH) > 0.005 or abs(shares[1] - NOTCH_HEIGHT) > 0.005:
+        problems.append(f"the notch takes {100 * shares[0]:.1f}% of the width and {100 * shares[1]:.1f}% of the height")
+    report.item("outline", not problems, "; ".join(problems) if problems else
+                f"box {width:.2f} x {height:.2f} um ({width / height:.3f}:1), notch {100 * shares[0]:.1f}% of the width "
+                f"and {100 * shares[1]:.1f}% of the height, targets {ASPECT:g}:1, {100 * NOTCH_WIDTH:g}% and {100 * NOTCH_HEIGHT:g}%")
 
 
 def check_notch(report, design, margin):
@@ -353,6 +383,9 @@ def trace_chains(design, count):
 
 
 def check_scan(report, design, count, balance, required):
+    if count != SCAN_CHAINS:
+        report.item("scan chains", False, f"the settings ask for {count} chains, target {SCAN_CHAINS}")
+        return
     lengths = trace_chains(design, count)
     if all(length is None for length in lengths):
         text = "chains are not stitched yet"
@@ -382,7 +415,6 @@ def main():
     macro_names = {name for path in setting("SRAM_LEFS").split() for name in read_lef_sizes([path])}
     margin = float(setting("CORE_MARGIN"))
     halo = float(setting("MACRO_HALO"))
-    target = float(setting("CORE_UTILIZATION"))
     chains = int(setting("SCAN_CHAINS_CLK")) + int(setting("SCAN_CHAINS_CFG_CLK"))
 
     design = Design(args.def_file, sizes)
@@ -392,13 +424,14 @@ def main():
 
     floorplan = Design(args.floorplan, sizes) if args.floorplan else design
     macros = find_macros(design, macro_names)
-    check_utilization(report, floorplan, target, 3.0, margin, macros)
+    check_utilization(report, floorplan, UTILIZATION, 3.0, margin, macros)
     if args.floorplan:
         x0, y0, x1, y1 = design.bbox()
         notch = design.notch()
         core = (x1 - x0 - 2 * margin) * (y1 - y0 - 2 * margin) - (notch[2] - notch[0]) * (notch[3] - notch[1])
         cells = sum((c[4] - c[2]) * (c[5] - c[3]) for c in design.components)
         print(f"NOTE utilization after placement: {100.0 * cells / core:.1f}%")
+    check_outline(report, design)
     check_notch(report, design, margin)
     check_macros(report, design, macros, halo, margin)
     check_pins(report, design)
