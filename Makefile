@@ -24,7 +24,7 @@ ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_re
 FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed signoff release ci clean
+.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -143,7 +143,7 @@ image: doc/pfb_placed.png
 
 doc/pfb_placed.png: $(PLACE_DIR)/pfb.odb flow/image.tcl
 	IMAGE_DEF=$(PLACE_DIR)/pfb.def IMAGE_FILE=$(PLACE_DIR)/pfb.png IMAGE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(PLACE_DIR)/image.log 2>&1 \
 		|| { tail -20 $(PLACE_DIR)/image.log; exit 1; }
 	magick $(PLACE_DIR)/pfb.png -colors 64 PNG8:$@
 
@@ -152,9 +152,19 @@ image-routed: doc/pfb_routed.png
 
 doc/pfb_routed.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 	IMAGE_DEF=$(FINAL_DIR)/pfb.def IMAGE_FILE=$(FINAL_DIR)/pfb.png IMAGE_WIDTH=900 IMAGE_WIRES=1 QT_QPA_PLATFORM=offscreen \
-		openroad -exit -no_splash flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(FINAL_DIR)/image.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/image.log; exit 1; }
 	magick $(FINAL_DIR)/pfb.png -colors 64 PNG8:$@
+
+# Floorplan picture of the final layout: outline, macros, cells, pins and
+# TopMetal1 straps, without signal wires
+image-layout: doc/pfb_layout.png
+
+doc/pfb_layout.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
+	IMAGE_DEF=$(FINAL_DIR)/pfb.def IMAGE_FILE=$(FINAL_DIR)/pfb_layout.png IMAGE_WIDTH=900 IMAGE_PLAN=1 QT_QPA_PLATFORM=offscreen \
+		openroad -exit -no_splash -threads $(THREADS) flow/image.tcl > $(FINAL_DIR)/image_layout.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/image_layout.log; exit 1; }
+	magick $(FINAL_DIR)/pfb_layout.png -colors 32 PNG8:$@
 
 # Whole sign-off from the committed sources: layout, views, the project's own
 # checks on the final layout, then the sign-off command
