@@ -35,7 +35,7 @@ synth: $(SYNTH_DIR)/pfb.v
 $(SYNTH_DIR)/pfb.v: $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk design.json
 	mkdir -p $(SYNTH_DIR)
 	$(synthesize)
-	python3 scripts/cell_count.py $(SYNTH_DIR)/pfb.v | tee $(SYNTH_DIR)/units.rpt
+	python3 scripts/cell_count.py $(SYNTH_DIR)/pfb.v -o $(SYNTH_DIR)/units.rpt
 
 # Floorplan, pins, power grid and scan flops
 floorplan: $(FLOORPLAN_DIR)/pfb.odb
