@@ -79,6 +79,10 @@ export ROUTE_ITERATIONS = 100
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+# Capacitance of the slow (max RC) and fast (min RC) corners against the
+# nominal rules, as sign-off extracts them
+export RCX_SCALE_SLOW = 1.12
+export RCX_SCALE_FAST = 0.88
 
 # ECO
 export ECO_SETUP_MARGIN = 0.3

@@ -13,13 +13,19 @@ set_global_routing_layer_adjustment Metal2 $::env(ROUTE_ADJUST_METAL2)
 set_global_routing_layer_adjustment Metal3 $::env(ROUTE_ADJUST_METAL3)
 set_global_routing_layer_adjustment Metal4-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_ADJUST_UPPER)
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# The constraints are read again between two readings of the parasitics, as
+# in sign-off, so that port budgets count from the registers' arrival on
+# extracted wires and the loads that they set are timed.
+write_corner_parasitics $out
+read_corner_parasitics $out
 source flow/post_tree.tcl
+read_corner_parasitics $out
 report_stage_timing $out before_
 
 # Repair
-# Margins cover sign-off's extraction at the slow corner's maximum RC,
-# which reads slower than the nominal rules used here.
+# The setup margin covers what the routing of the repaired nets adds after
+# repair has timed them on estimates, and the largest amount by which the
+# final report was seen to read a path better than sign-off.
 set count [llength [$block getInsts]]
 global_route -start_incremental
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
@@ -84,5 +90,7 @@ check_placement
 write_db $out/pfb.odb
 write_def $out/pfb.def
 
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+write_corner_parasitics $out
+read_corner_parasitics $out
 report_stage_timing $out
+file delete $out/pfb_slow.spef $out/pfb_fast.spef

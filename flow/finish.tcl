@@ -26,8 +26,12 @@ write_def $out/pfb.def
 write_verilog $out/pfb.v
 write_verilog -include_pwr_gnd $out/pfb_power.v
 
-# Final timing
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+# Final timing, with the constraints, corners and parasitics of sign-off
+# and in its order: parasitics, constraints behind the tree, parasitics
+set ::final_timing 1
+write_corner_parasitics $out
+read_corner_parasitics $out
 source flow/post_tree.tcl
+read_corner_parasitics $out
 report_stage_timing $out
 report_accumulate $out/accumulate.rpt

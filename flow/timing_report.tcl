@@ -31,6 +31,7 @@ proc report_stage_timing {out {prefix ""}} {
     report_checks -path_delay max -scenes slow -group_path_count 5 -digits 3 -fields {slew cap fanout} > $out/${prefix}paths.rpt
     report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 -fields {slew cap fanout} > $out/${prefix}hold_paths.rpt
     report_checks -path_delay max -scenes slow -group_path_count 50 -format end -digits 3 > $out/${prefix}endpoints.rpt
+    report_checks -path_delay min -scenes fast -group_path_count 50 -format end -digits 3 > $out/${prefix}hold_endpoints.rpt
     report_clock_skew -digits 3 > $out/${prefix}clock_skew.rpt
     report_clock_latency -digits 3 >> $out/${prefix}clock_skew.rpt
 }
