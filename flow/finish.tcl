@@ -35,3 +35,4 @@ source flow/post_tree.tcl
 read_corner_parasitics $out
 report_stage_timing $out
 report_accumulate $out/accumulate.rpt
+report_register_skew {clk cfg_clk} {slow fast} $out/register_skew.rpt

@@ -1,6 +1,7 @@
 # Timing reports of the layout stages
 
 source flow/clock_latency.tcl
+source flow/register_skew.tcl
 
 # Slack at each corner
 proc report_stage_timing {out {prefix ""}} {
