@@ -213,4 +213,7 @@ next read. ``bist_dout`` is 0 when no read has been made since ``bist_en``
 rose. Requests may be presented every cycle. Raising ``bist_en`` takes two
 cycles to reach the macros, and the first request should come at least four
 cycles after ``bist_en`` rises. After ``bist_en`` falls, the ready outputs
-rise within 16 cycles once the configuration is in place.
+rise within 16 cycles once the configuration is in place. A BIST session keeps
+``bist_en`` high for at least four cycles. A shorter pulse is outside this
+interface: after a one-cycle pulse ``meas_ready`` can still be high at the
+first edge after ``bist_en`` falls.

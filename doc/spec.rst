@@ -464,6 +464,11 @@ ascending channel order at full input rate and ``res_ready`` high. The bound
 of 14,700 cycles holds for that order and, more generally, when no lane is
 more than 16 records ahead of another.
 
+The schedule model also fixes this design's own figure. An epoch that starts
+idle, runs at full input rate with ``res_ready`` high and ends drained has a
+window of at most the model's figure for the same traffic plus 100 cycles
+and 0.5%. The testbench holds every such epoch of its cases to that figure.
+
 Clocks, resets and modes
 ========================
 
