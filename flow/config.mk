@@ -85,7 +85,7 @@ export RCX_SCALE_SLOW = 1.12
 export RCX_SCALE_FAST = 0.88
 
 # ECO
-export ECO_SETUP_MARGIN = 0.3
+export ECO_SETUP_MARGIN = 0.05
 export ECO_ELECTRICAL_MARGIN = 10
 
 # Fill and stream
