@@ -155,7 +155,14 @@ The shift mode, which the flow does not time, reads +16.72 ns of setup and
 Sign-off's worst endpoint stays ``g_lane[1].u_lane.a_q[7]`` (flow
 +0.056 ns, sign-off +0.102 ns). The flow's worst is
 ``u_model.g_cordic[1].u_cordic.y[23]``, +0.052 ns, which sign-off reads at
-+0.147 ns.
++0.147 ns. Routing the ECO's cells cost no setup here, since nothing fell
+below the 0.05 ns that repair aimed at, so the 0.04 ns allowance was not
+drawn on.
+
+The worst accumulate loops of lanes 0 to 3 now read 0.746, 0.835, 0.985
+and 0.709 ns in the final report (``build/t2/final/accumulate.rpt``),
+where run 006 quoted 0.876, 0.968, 1.084 and 0.819 ns from the report on
+nominal parasitics.
 
 Clock skew
 ==========
