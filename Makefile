@@ -19,10 +19,13 @@ FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl f
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/clock_taps.tcl flow/clock_latency.tcl \
-	flow/timing_report.tcl
-ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
-FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
-ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl
+	flow/timing_report.tcl flow/post_tree.tcl
+ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
+	flow/post_tree.tcl flow/clock_latency.tcl
+FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
+	flow/post_tree.tcl flow/clock_latency.tcl flow/register_skew.tcl
+ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
+	flow/post_tree.tcl flow/clock_latency.tcl
 
 .PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
 .DELETE_ON_ERROR:
