@@ -32,7 +32,119 @@ read_db $::env(FINAL_DIR)/pfb.odb
 
 if {$step eq "layout"} {
     # Abstract
-    write_abstract_lef $out/pfb.lef
+    # The writer obstructs the notch on every layer and grows its obstructions
+    # over the pins. We keep its pins and antenna figures, and draw the
+    # obstructions anew: OVERLAP gives the L as the outline for placement,
+    # each of the block's layers is covered over the L with its pins cut out
+    # at the layer's spacing, and TopMetal2 and the notch stay free.
+    set writer $out/pfb.writer.lef
+    write_abstract_lef $writer
+    set file [open $writer]
+    set lines [split [read $file] "\n"]
+    close $file
+    file delete $writer
+
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set dbu [$tech getDbUnitsPerMicron]
+    set die {}
+    foreach point [[$block getDieAreaPolygon] getPoints] {
+        lappend die {*}$point
+    }
+
+    # The L as rectangles, one band between each pair of corner heights
+    set xs [lsort -integer -unique [lmap {x y} $die {set x}]]
+    set ys [lsort -integer -unique [lmap {x y} $die {set y}]]
+    set outline {}
+    foreach bottom [lrange $ys 0 end-1] top [lrange $ys 1 end] {
+        set y [expr {($bottom + $top) / 2.0}]
+        set start ""
+        foreach left [lrange $xs 0 end-1] right [lrange $xs 1 end] {
+            set x [expr {($left + $right) / 2.0}]
+            set inside 0
+            foreach {xa ya} $die {xb yb} [concat [lrange $die 2 end] [lrange $die 0 1]] {
+                if {($ya > $y) != ($yb > $y) && $x < $xa + ($y - $ya) * ($xb - $xa) / double($yb - $ya)} {
+                    set inside [expr {!$inside}]
+                }
+            }
+            if {$inside && $start eq ""} {
+                set start $left
+            } elseif {!$inside && $start ne ""} {
+                lappend outline [list $start $bottom $left $top]
+                set start ""
+            }
+        }
+        if {$start ne ""} {
+            lappend outline [list $start $bottom [lindex $xs end] $top]
+        }
+    }
+
+    # Pin shapes of the writer, by layer
+    set pins {}
+    set layer ""
+    set in_port 0
+    foreach line $lines {
+        if {[regexp {^\s*PORT\s*$} $line]} {
+            set in_port 1
+        } elseif {$in_port && [regexp {^\s*END\s*$} $line]} {
+            set in_port 0
+        } elseif {$in_port && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+        } elseif {$in_port && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+            dict lappend pins $layer [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+        } elseif {$in_port} {
+            error "views: abstract port line not understood: $line"
+        }
+    }
+
+    proc subtract {rects cut} {
+        lassign $cut cx0 cy0 cx1 cy1
+        set result {}
+        foreach rect $rects {
+            lassign $rect x0 y0 x1 y1
+            if {$cx0 >= $x1 || $cx1 <= $x0 || $cy0 >= $y1 || $cy1 <= $y0} {
+                lappend result $rect
+                continue
+            }
+            set ya [expr {max($y0, $cy0)}]
+            set yb [expr {min($y1, $cy1)}]
+            if {$cy0 > $y0} { lappend result [list $x0 $y0 $x1 $cy0] }
+            if {$cy1 < $y1} { lappend result [list $x0 $cy1 $x1 $y1] }
+            if {$cx0 > $x0} { lappend result [list $x0 $ya $cx0 $yb] }
+            if {$cx1 < $x1} { lappend result [list $cx1 $ya $x1 $yb] }
+        }
+        return $result
+    }
+    proc lef_rects {rects dbu} {
+        lmap rect $rects {
+            format "      RECT %s ;" [join [lmap value $rect {format %.3f [expr {$value / double($dbu)}]}]]
+        }
+    }
+
+    # Obstructions
+    # TopMetal2 belongs to the top level.
+    set obstructions [list "  OBS" "    LAYER OVERLAP ;" {*}[lef_rects $outline $dbu]]
+    foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+        set spacing [[$tech findLayer $name] getSpacing]
+        set rects $outline
+        if {[dict exists $pins $name]} {
+            foreach pin [dict get $pins $name] {
+                lassign $pin x0 y0 x1 y1
+                set rects [subtract $rects [list [expr {$x0 - $spacing}] [expr {$y0 - $spacing}] \
+                    [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]]
+            }
+        }
+        lappend obstructions "    LAYER $name ;" {*}[lef_rects $rects $dbu]
+    }
+    lappend obstructions "  END"
+
+    set start [lsearch -regexp $lines {^\s*OBS\s*$}]
+    set end [lsearch -regexp $lines {^END\s+pfb\s*$}]
+    if {$start < 0 || $end < $start} {
+        error "views: abstract has no OBS section before END pfb"
+    }
+    set file [open $out/pfb.lef w]
+    puts $file [join [concat [lrange $lines 0 [expr {$start - 1}]] $obstructions [lrange $lines $end end]] "\n"]
+    close $file
 
     # Netlists
     # Fill cells stay only in the netlist with supplies.
@@ -46,7 +158,7 @@ if {$step eq "layout"} {
     # The platform's rules are nominal only. As in sign-off, the slow corner
     # takes 12% more capacitance (max RC) and the fast one 12% less (min RC),
     # the spread of the kit's other rule sets, by the SPEF's unit.
-    set scale [dict get {slow 1.12 fast 0.88} $step]
+    set scale $::env(RCX_SCALE_[string toupper $step])
     set nominal $out/pfb_$step.nominal.spef
     set spef $out/pfb_$step.spef
     extract_parasitics -ext_model_file $::env(RCX_RULES)
