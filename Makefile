@@ -103,13 +103,27 @@ export VIEWS_DIR = $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pfb_fast.lib pfb_slow.spef \
 	pfb_fast.spef pfb_func.sdc pfb_shift.sdc)
 
-views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds
+# Each view is read back by the tool that consumes it, and any warning fails
+VIEW_CHECKS = $(addprefix $(VIEWS_DIR)/,check_abstract.log check_netlist.log check_liberty.log check_gds.log)
+
+views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt
 	openroad -exit -no_splash -threads $(THREADS) flow/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
-	sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_views.log 2>&1 \
-		|| { tail -20 $(VIEWS_DIR)/check_views.log; exit 1; }
-	! grep -E '^Warning' $(VIEWS_DIR)/check_views.log
-	grep -h '^views:' $(VIEWS_DIR)/check_abstract.log $(VIEWS_DIR)/check_views.log
+	VIEWS_CHECK=netlist sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_netlist.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/check_netlist.log; exit 1; }
+	VIEWS_CHECK=liberty sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_liberty.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/check_liberty.log; exit 1; }
+	$(PYTHON_EXE) flow/check_gds.py $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/pfb.lef $(FINAL_DIR)/pfb.def > $(VIEWS_DIR)/check_gds.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/check_gds.log; exit 1; }
+	! grep -E '^(Warning|\[WARNING)' $(VIEW_CHECKS)
+	grep -h '^views:' $(VIEW_CHECKS)
+
+# Worst accumulate path of each lane at the slow corner, from the views
+$(VIEWS_DIR)/accumulate.rpt: $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_slow.spef flow/accumulate_report.tcl $(SDC_FILE)
+	ACCUMULATE_REPORT=$@ sta -exit -no_splash -threads $(THREADS) flow/accumulate_report.tcl > $(VIEWS_DIR)/accumulate.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/accumulate.log; exit 1; }
+	! grep -E '^Warning' $(VIEWS_DIR)/accumulate.log
+	sed -n '1,/^lane 0$$/p' $@ | head -n -1
 
 $(VIEWS_DIR)/pfb.lef $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_power.v &: $(FINAL_DIR)/pfb.odb flow/views.tcl
 	mkdir -p $(VIEWS_DIR)
