@@ -138,6 +138,16 @@ if {$step eq "netlist"} {
         }
     }
 
+    # Mean clock arrival at the registers, which the port budgets count from
+    source /opt/signoff/sdc.tcl
+    set_mode func
+    foreach clock {clk cfg_clk} {
+        foreach corner {slow fast} {
+            puts [format "views: mean arrival of %s at its registers, %s corner, %.3f ns" \
+                $clock $corner [mean_clock_arrival $clock func_$corner]]
+        }
+    }
+
     # Clock-to-output of the netlist, for the liberty step
     set file [open $views/clock_to_output.txt w]
     foreach corner {slow fast} {
