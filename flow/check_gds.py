@@ -96,25 +96,25 @@ def main():
 
     # Metal in the notch, and near its edges
     # Only the measurement and aiding pins may come nearer to the notch than
-    # their layer's spacing, and every one of them must end on its edge.
+    # their layer's spacing, and every one of them must end on its edge. Every
+    # datatype counts, fill among them.
     spacing = layer_spacing(os.environ["TECH_LEF"])
     pins = edge_pins(lef_file, notch_box)
     for name, number in metal_layers(os.environ["LAYER_MAP"]).items():
+        indexes = [index for index in layout.layer_indexes() if layout.get_info(index).layer == number]
         inside = db.Region()
-        for datatype in range(256):
-            index = layout.find_layer(number, datatype)
-            if index is not None:
-                inside += db.Region(top.begin_shapes_rec_overlapping(index, notch_box))
+        for index in indexes:
+            inside += db.Region(top.begin_shapes_rec_overlapping(index, notch_box))
         inside &= notch
         if not inside.is_empty():
             failures.append(f"{name} has {inside.area() / 1e6:.3f} um2 in the notch")
 
-        index = layout.find_layer(number, 0)
         band = (db.Region(notch_box.enlarged(spacing[name], spacing[name])) & db.Region(die)) - notch
         near = db.Region()
-        if index is not None:
-            near = db.Region(top.begin_shapes_rec_overlapping(index, band.bbox())) & band
-            near.merge()
+        for index in indexes:
+            near += db.Region(top.begin_shapes_rec_overlapping(index, band.bbox()))
+        near &= band
+        near.merge()
         expected = pins.get(name, [])
         stray = [polygon for polygon in near.each() if not any(polygon.bbox().overlaps(pin) for _, pin in expected)]
         if stray:
