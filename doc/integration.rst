@@ -2,64 +2,284 @@
 PFB integration notes
 ======================
 
-These notes are for the chip's top level. They cover the block's outline,
-pins, supplies, clocks and resets, and the assumptions that its sign-off makes
-about the level above it. Port functions are in ``doc/interface.rst``.
+The PFB is a hard block with an L-shaped outline. The correlator bank sits in
+the notch at the top right and feeds the block through pins on the notch's
+two edges, and results leave on the bottom edge toward the navigation
+processor. These notes give the chip's top level what it needs to place,
+route, time and power the block, and what the block's sign-off assumed about
+the level above it. Port functions are in the interface specification (PFB
+ports and registers). Figures come from the layout of run 006 (commit
+e3682bd) and, for the views, from run 009, whose record gives the commands.
 
 Outline and pins
 ================
 
-The block is an L. Its bounding box is 1.3 times as wide as it is tall, and
-the notch at the top right (35% of the width, 40% of the height) is left for
-the correlator bank. The die is 2794.08 x 2150.82 um with a notch of
-977.76 x 861.84 um. The abstract LEF carries the L as its outline with the
-notch obstructed on every layer.
+The die is 2794.08 x 2150.82 um, 1.3 times as wide as it is tall. The notch
+takes 35% of the width and 40% of the height, so it is 977.76 x 861.84 um
+with its inner corner at (1816.32, 1288.98).
 
-=====================================  ==================  ===============
-pins                                   edge                layers
-=====================================  ==================  ===============
-``meas_*``                             notch bottom edge   Metal3 / Metal4
-``aid_*``                              notch west edge     Metal3 / Metal4
-``res_*``, ``clk``, ``rst_n``          bottom edge         Metal3 / Metal4
-``reg_*``, ``bist_*``, ``scan_*``,     left edge           Metal3 / Metal4
-``test_mode``, ``cfg_clk``,
-``cfg_rst_n``
-=====================================  ==================  ===============
+The abstract LEF gives the bounding box as ``SIZE`` and the L as two
+``OVERLAP`` rectangles, so a placer that honours the overlap layer can put
+the correlator bank in the notch. Metal1 to TopMetal1 are obstructed over
+the whole L, except around each pin, where the obstruction is cut back by
+the layer's spacing. Nothing is drawn or obstructed in the notch on any
+layer, and TopMetal2 is free over the whole block.
 
-Signals use Metal1 to Metal5 inside the block. TopMetal2 is free over the
-whole block for the top level.
+=============================================  =================  =========  ======
+pins                                           edge               layer      count
+=============================================  =================  =========  ======
+``meas_valid``, ``meas_ready``, ``meas_data``  notch bottom edge  Metal4     129
+``aid_valid``, ``aid_ready``, ``aid_data``     notch west edge    Metal3     66
+``res_*``, ``clk``, ``rst_n``                  bottom edge        Metal4
+``reg_*``, ``bist_*``, ``scan_*``,             left edge          Metal3
+``test_mode``, ``cfg_clk``, ``cfg_rst_n``
+``VDD``, ``VSS``                               over the L         TopMetal1  28, 27
+=============================================  =================  =========  ======
 
-Supplies and IR drop
-====================
+Every signal pin is 0.2 um wide and 1 um deep and ends on the die's edge.
+Signals use Metal1 to Metal5 inside the block.
 
-The block's supply pins are its TopMetal1 straps, which run north to south,
-4 um wide, with VDD and VSS alternating every 50 um, so each net's straps lie
-100 um apart. The standard-cell rows
-hang from them by via stacks on every Metal1 rail. Metal5 stripes cross the
-SRAMs' Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on
-VSS) and join the TopMetal1 straps above them.
+Abutment at the notch
+---------------------
 
-The block's static IR drop target is 2.5% of the supply on each rail, at its
-supply pins. Since the block has one level, this is its own share; the
-chip's grid adds its own drop on top (review item R15). The block's sign-off
-assumes that the top level feeds each TopMetal1 strap where a TopMetal2 strap
-of the same net crosses it, with TopMetal2 straps running east to west at a
-pitch of 200 um per net. It does not assume a feed along the whole length of
-the straps.
+The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
+pin from the notch side. The block keeps all its other metal at least the
+layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
+Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
+holds this for every datatype, fill included, and in run 009 found exactly
+the 195 pin ends within that distance. The bank must in turn keep its own
+shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
+the pins it may draw up to the notch edges.
 
-Clocks and resets
-=================
-
-``clk`` (147.312 MHz) and ``cfg_clk`` (50 MHz) are asynchronous. Port budgets
-count from the mean clock arrival at the port registers, so the top level
-should balance the clock at the block's clock pin against the block's own
-insertion delay, which its timing views give. ``rst_n`` and ``cfg_rst_n`` are
-asserted asynchronously and released through synchronizers inside the block.
-In scan, ``test_mode`` bypasses those synchronizers.
+The block's router counts the notch as an obstruction and reports each pin
+end on it as a short (390 markers, two for each of the 195 pins). These are
+not violations in the GDS, where the notch is empty. The record of run 009
+gives the router's lines and the experiment behind this.
 
 Hand-off views
 ==============
 
-The Makefile builds the GDS, the abstract LEF, Liberty timing views for the
-slow and fast corners (each written in a session with only that corner
-loaded), the final netlist, the SPEF of each corner and the SDC of each mode.
+``make views`` builds every view of the final layout into ``build/views``
+(another folder with ``BUILD=``), reads each one back with the tool that
+will consume it and fails on any warning. ``make gds`` builds the GDS alone.
+
+=====================  =======================  ========  ================================================
+view                   file                     read by   assumes
+=====================  =======================  ========  ================================================
+layout                 ``final/pfb.gds``        KLayout   the kit's cell and SRAM layouts are merged in
+abstract               ``views/pfb.lef``        OpenROAD  the kit's technology LEF (its ``OVERLAP`` layer)
+timing model, slow     ``views/pfb_slow.lib``   OpenSTA   1.08 V, 125 C (SRAMs' slow view), no input
+                                                          driver, no derates, clocks propagated
+timing model, fast     ``views/pfb_fast.lib``   OpenSTA   1.32 V, -40 C (SRAMs' fast view at -55 C),
+                                                          as above
+netlist                ``views/pfb.v``          OpenSTA   no supplies and no fill cells
+netlist with supplies  ``views/pfb_power.v``    OpenROAD  ``VDD`` and ``VSS`` on every cell, fill cells
+                                                          included
+parasitics, slow       ``views/pfb_slow.spef``  OpenSTA   nominal extraction with 12% more capacitance
+parasitics, fast       ``views/pfb_fast.spef``  OpenSTA   nominal extraction with 12% less capacitance
+constraints, func      ``views/pfb_func.sdc``   OpenSTA   propagated clocks, port budgets from the mean
+                                                          clock arrival over its registers
+constraints, shift     ``views/pfb_shift.sdc``  OpenSTA   as above, 40 ns clocks from one source
+=====================  =======================  ========  ================================================
+
+Each timing model is written in a session with only its own corner loaded,
+because with both corners loaded the fast model takes the slow corner's
+clock-to-output times. The models carry no derate, so the top level puts its
+own 5% on their arcs. The read-back of run 009 gave these figures:
+
+=====================================  ===================================================
+check                                  result
+=====================================  ===================================================
+abstract against the netlist           636 pins on 634 ports and two supplies, 1,134
+                                       obstructions, Metal1 to Metal5 covered over the L,
+                                       TopMetal1 85.8%, TopMetal2 free
+pins reachable at their edge           129 ``meas_``, 66 ``aid_``, 439 others
+parasitics                             every driver annotated at both corners
+worst slack, func, slow / fast         setup +0.051 / +2.155 ns, hold +0.220 / +0.075 ns
+worst slack, shift, slow / fast        setup +16.747 / +18.593 ns, hold +0.215 / +0.066 ns
+``clk`` to ``res_valid``, slow / fast  model 3.770 / 1.578 ns, netlist 3.768 / 1.577 ns
+GDS                                    top cell ``pfb``, 354 cell definitions, box equal
+                                       to the die, empty notch
+=====================================  ===================================================
+
+The netlist's slow setup slack reads 44 ps lower here than in sign-off
+(+0.095 ns in run 006), which extracts its own parasitics and reads the
+flow's SDC. The difference was not traced further.
+
+Accumulate report
+-----------------
+
+``make views`` also writes ``views/accumulate.rpt`` with
+``flow/accumulate_report.tcl``. It times each lane's worst path into its
+accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
+5% derates and 200 ps setup uncertainty from the SDC), and lists the start
+and end points, arrival, required time, slack, the slack of the closed loop
+from the accumulator back into itself, and the path's main stages. Run 009
+(generator of commit 96d3c4e) gave:
+
+::
+
+    Accumulate paths at the slow corner: pfb_slow.spef, pfb.sdc in mode func, times in ns
+
+    lane  startpoint                                            endpoint                                   arrival  required    slack  loop slack
+    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[31]$_DFFE_PP_/D         7.656     8.403    0.747       0.988
+    1     g_lane[1].u_lane.u_multiplier.product[0]$_DFF_P_/Q    g_lane[1].u_lane.acc[1]$_DFFE_PP_/D          7.601     8.437    0.836       0.873
+    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[14]$_DFFE_PP_/D         7.369     8.356    0.987       1.025
+    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[39]$_DFFE_PP_/D         7.711     8.420    0.709       1.177
+
+    lane 0
+      launch clock latency 2.258, clock to Q 0.406
+      22 logic cells 3.720, 9 buffers and inverters 1.231, wires 0.041
+      slowest cell 0.304 at g_lane[0].u_lane._10550_ (sg13g2_or2_2)
+      capture clock latency 2.010, uncertainty 0.200, pessimism removed 0.127, setup 0.322
+
+Most paths start at ``first_pipe[3]``, which selects the addend of all 48
+accumulator bits. Run 006 quoted 0.876, 0.968, 1.084 and 0.819 ns from the
+flow's final report, which timed nominal parasitics. With the slow SPEF set
+back to nominal capacitance the generator gives 0.876, 0.969, 1.086 and
+0.820 ns, so the two reports agree on the same parasitics, and the 12% of
+slow-corner capacitance costs the loops 0.10 to 0.13 ns.
+
+Clocks and resets
+=================
+
+``clk`` (147.312 MHz) and ``cfg_clk`` (50 MHz) are asynchronous. The top
+level balances the clock at each clock pin against the block's insertion
+delay, which the timing models carry as clock tree arcs. Port budgets count
+from the mean clock arrival over the clock's registers, so the top level
+should see that arrival line up with its own registers. Figures from run
+009:
+
+===========  ======  ===========================  ==========================
+clock        corner  insertion delay, model (ns)  mean register arrival (ns)
+===========  ======  ===========================  ==========================
+``clk``      slow    0.725 to 2.316               2.155
+``clk``      fast    0.342 to 1.090               0.918
+``cfg_clk``  slow    0.796 to 0.844               0.962
+``cfg_clk``  fast    0.332 to 0.373               0.401
+===========  ======  ===========================  ==========================
+
+Each range runs from the earliest clock pin inside the block to the latest.
+The SRAMs' clock pins lead their channel registers by about 1 ns at the slow
+corner (run 006). The mean arrival is taken with the sign-off constraints, so
+it includes the 5% derates and the input driver on each clock port.
+
+``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
+synchronizers inside the block, so they need no budget against either
+clock, only a wire and buffer delay of at most one compute period. In scan,
+``test_mode`` bypasses those synchronizers.
+
+Port budgets
+============
+
+Every budget is a share of the period before the register at the port, with
+a minimum delay of 0. In shift mode every port has 10 ns against the 40 ns
+clocks.
+
+===========  ==============================  =======  ======  ======  =====================================
+interface    ports                           clock    input   output  registers behind the ports
+===========  ==============================  =======  ======  ======  =====================================
+measurement  ``meas_valid``, ``meas_data``,  clk      2.7 ns  2.7 ns  ``u_intake.meas_hold``,
+             ``meas_ready``                                           ``u_intake.meas_ready``
+aiding       ``aid_valid``, ``aid_data``,    clk      3.4 ns  3.4 ns  ``u_intake.aid_hold``,
+             ``aid_ready``                                            ``u_intake.aid_ready``
+result       ``res_ready``, ``res_valid``,   clk      3.4 ns  3.4 ns  ``u_result.res_valid``, ``res_last``,
+             ``res_last``, ``res_data``                               ``res_data`` and the port's state
+register     ``reg_req``, ``reg_we``,        cfg_clk  9.0 ns  9.0 ns  ``u_regfile.req_q``, the register
+             ``reg_addr``, ``reg_wdata``,                             set and its clock gates,
+             ``reg_ack``, ``reg_rdata``                               ``u_regfile.reg_ack``, ``reg_rdata``
+BIST         ``bist_*``                      clk      3.4 ns  3.4 ns  ``bist_*_q``, ``bist_dout``
+test         ``test_mode``, ``scan_en``,     clk      3.4 ns  3.4 ns  first and last flops of each chain
+             ``scan_in``, ``scan_out``                                (``scan_out[7]`` on ``cfg_clk``)
+===========  ==============================  =======  ======  ======  =====================================
+
+Every ready output, ``res_valid``, ``res_last``, ``res_data``, ``reg_ack``,
+``reg_rdata`` and ``bist_dout`` comes straight from a flop. ``meas_valid``
+and ``aid_valid`` also reach the intake's ready and full flags.
+
+Scan chains
+===========
+
+There are eight chains, stitched by location after the first placement, and
+they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
+ports are then driven from one source. Lengths are those of the layout of
+run 006.
+
+======  =================================  =========================  =====  ==================================
+chain   ports                              clock                      flops  lockup point
+======  =================================  =========================  =====  ==================================
+0 to 5  ``scan_in[i]`` to ``scan_out[i]``  ``clk``                    2,618  none
+6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,613  none
+7       ``scan_in[7]`` to ``scan_out[7]``  ``clk``, then ``cfg_clk``  2,618  ``scan_lockup_7``, where the chain
+                                                                             passes from ``clk`` to ``cfg_clk``
+======  =================================  =========================  =====  ==================================
+
+``scan_in[7]`` belongs to ``clk`` and ``scan_out[7]`` to ``cfg_clk``. While
+``scan_en`` is high every SRAM's enables are held low.
+
+BIST port
+=========
+
+The BIST port gives a tester each of the seven SRAMs on ``clk``, through
+registers at the port.
+
+===================  =================================================
+port                 use
+===================  =================================================
+``bist_en``          BIST mode
+``bist_sel[2:0]``    0 measurement buffer, 1 state bank, 2 noise bank,
+                     3 to 6 covariance banks 0 to 3
+``bist_men``         macro enable, with ``bist_wen`` or ``bist_ren``
+``bist_addr[7:0]``   word address
+``bist_din[63:0]``   write data, bits 47 to 0 for a covariance bank
+``bist_bm[63:0]``    bit mask, 1 writes the bit
+``bist_dout[63:0]``  read data
+===================  =================================================
+
+A request presented at clock edge n reaches the macro at edge n+2, and read
+data appears on ``bist_dout`` after edge n+5 and holds until the next read.
+A request may be presented every cycle. The interface specification gives
+the entry and exit of BIST mode.
+
+Supplies and IR drop
+====================
+
+=======  =========  ====================================  ===========
+pin      layer      shapes                                feed points
+=======  =========  ====================================  ===========
+``VDD``  TopMetal1  28 straps, north to south, 4 um wide  258
+``VSS``  TopMetal1  27 straps, north to south, 4 um wide  234
+=======  =========  ====================================  ===========
+
+VDD and VSS straps alternate every 50 um, so each net's straps lie 100 um
+apart. The standard-cell rows hang from them by via stacks on every Metal1
+rail, and Metal5 stripes over the SRAMs join the macros' Metal4 supply pins
+(``VDD!`` and ``VDDARRAY!`` on VDD, ``VSS!`` on VSS) to the straps.
+
+The block's sign-off assumes that the top level feeds each TopMetal1 strap
+where a TopMetal2 strap of the same net crosses it, with TopMetal2 straps
+running east to west at a pitch of 200 um per net. These crossings are the
+feed points above. It does not assume a feed along the whole length of the
+straps.
+
+The specification's static IR drop limit of 2.5% per rail is the block's own
+share, measured at its supply pins. The chip's grid adds its own drop on top,
+so the chip must keep its share within what is left. Run 006 measured 0.14%
+(1.7 mV) on the worst rail with these feed points.
+
+What was not checked
+====================
+
+======================================  =================================================
+item                                    state
+======================================  =================================================
+the kit's extra DRC rules and density   not run (the configuration leaves them out above
+                                        10,000 cells)
+SRAM insides                            black boxes in DRC and LVS
+equivalence of the final netlist        33 of 64,830 compare points (the C/N0 estimator's
+                                        cross products) rest on 20,000 random cycles
+power                                   glitches left out
+placement in the notch at a chip level  not tried, since no chip level exists yet
+timing models                           checked on the clock-to-output of ``res_valid``
+                                        against the netlist, not arc by arc
+======================================  =================================================
