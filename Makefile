@@ -103,12 +103,17 @@ export VIEWS_DIR = $(BUILD)/views
 VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pfb_fast.lib pfb_slow.spef \
 	pfb_fast.spef pfb_func.sdc pfb_shift.sdc)
 
-# Each view is read back by the tool that consumes it, and any warning fails
+# Each view is read back by the tool that consumes it, and any warning fails.
+# The trial route from the notch may only warn of the kit's LEF58 rules that
+# the router skips, of running without timing, and of the stub's blocked edge
+# gcells.
 VIEW_CHECKS = $(addprefix $(VIEWS_DIR)/,check_abstract.log check_netlist.log check_liberty.log check_gds.log)
 
 views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt
 	openroad -exit -no_splash -threads $(THREADS) flow/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
+	openroad -exit -no_splash -threads $(THREADS) flow/check_abutment.tcl > $(VIEWS_DIR)/check_abutment.log 2>&1 \
+		|| { tail -20 $(VIEWS_DIR)/check_abutment.log; exit 1; }
 	VIEWS_CHECK=netlist sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_netlist.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_netlist.log; exit 1; }
 	VIEWS_CHECK=liberty sta -exit -no_splash -threads $(THREADS) flow/check_views.tcl > $(VIEWS_DIR)/check_liberty.log 2>&1 \
@@ -116,7 +121,8 @@ views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt
 	$(PYTHON_EXE) flow/check_gds.py $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/pfb.lef $(FINAL_DIR)/pfb.def > $(VIEWS_DIR)/check_gds.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_gds.log; exit 1; }
 	! grep -E '^(Warning|\[WARNING)' $(VIEW_CHECKS)
-	grep -h '^views:' $(VIEW_CHECKS)
+	! grep -E '^\[WARNING' $(VIEWS_DIR)/check_abutment.log | grep -vE 'DRT-0349|GRT-0300|GRT-0115'
+	grep -h '^views:' $(VIEWS_DIR)/check_abstract.log $(VIEWS_DIR)/check_abutment.log $(filter-out %/check_abstract.log,$(VIEW_CHECKS))
 
 # Worst accumulate path of each lane at the slow corner, from the views
 $(VIEWS_DIR)/accumulate.rpt: $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_slow.spef flow/accumulate_report.tcl $(SDC_FILE)
