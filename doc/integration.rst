@@ -51,6 +51,11 @@ the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
+``make views`` also places the abstract with a stub of the correlator bank in
+the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
+``aid_`` pin, and has OpenROAD's router join every pair. In run 009 all 195
+nets routed with no marker and no wire outside the notch.
+
 The block's router counts the notch as an obstruction and reports each pin
 end on it as a short (390 markers, two for each of the 195 pins). These are
 not violations in the GDS, where the notch is empty. The record of run 009
@@ -279,7 +284,7 @@ SRAM insides                            black boxes in DRC and LVS
 equivalence of the final netlist        33 of 64,830 compare points (the C/N0 estimator's
                                         cross products) rest on 20,000 random cycles
 power                                   glitches left out
-placement in the notch at a chip level  not tried, since no chip level exists yet
+the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``
                                         against the netlist, not arc by arc
 ======================================  =================================================

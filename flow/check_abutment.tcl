@@ -1,8 +1,4 @@
 # Trial route from the notch into the abstract's meas_ and aid_ pins
-# A stub of the correlator bank fills the notch with a pin facing each of
-# those pins 20 um inside its own edge, and OpenROAD's router joins every
-# pair. Every net must be routed without a violation, and no wire may leave
-# the notch.
 
 set views $::env(VIEWS_DIR)
 set stub_lef $views/bank_stub.lef
@@ -34,8 +30,8 @@ if {$notch_x == $right || $notch_y == $top} {
     error "abutment: pfb.lef has no notch in its OVERLAP outline"
 }
 
-# Stub of the bank, its pins 20 um inside its west and bottom edges and its
-# inside obstructed from 30 um on
+# Stub of the correlator bank, a pin facing each notch pin 20 um inside its
+# west or bottom edge, and its inside obstructed from 30 um on
 proc microns {value} {
     format %.3f [expr {$value / double($::unit)}]
 }

@@ -2,7 +2,7 @@
 Run 009: hand-off views, an abstract with a free notch
 =============================================================
 
-``make views BUILD=build/h1 THREADS=4`` with the scripts of commit 6b274db,
+``make views BUILD=build/h1 THREADS=4`` with the scripts of commit 447816f,
 in a copy of the layout of run 006 (commit e3682bd). The final database and
 GDS were taken as they were (``make -o build/h1/final/pfb.odb -o
 build/h1/final/pfb.gds``), because the later layout scripts in the checkout
@@ -51,6 +51,16 @@ other pins reachable             10 of 439           439 of 439
 TopMetal2 obstructed             16.3% of the L      none
 size                             1.0 MB              0.29 MB
 ===============================  ==================  ====================
+
+A trial route checks the same from the consumer's side. ``make views``
+places the abstract with a stub of the correlator bank in the notch, with a
+stub pin 20 um inside the notch facing each ``meas_`` and ``aid_`` pin, and
+OpenROAD's router joins every pair. All 195 nets routed with no marker, and
+every wire point lay inside the notch. With the notch obstructed on Metal3
+and Metal4 the router found no access point for ``aid_data[0]`` and stopped,
+and the abstract of run 006 fails at once for want of an OVERLAP outline.
+OpenROAD's router reaches a pin buried in its own block's obstruction all
+the same, so only our abstract check catches the grown obstructions.
 
 Router markers at the notch
 ===========================
@@ -106,6 +116,7 @@ fails ``make views``:
 ::
 
     views: pins reachable at their edges: 129 meas_, 66 aid_, 439 others
+    views: abutment trial: 195 of 195 notch pins routed from the notch, 0 markers, 0 wire points outside it
     views: pfb_slow.spef read, capacitance unit 1.12 pF, 0 drivers unannotated, 0 in part
     views: func_slow worst setup slack 0.051 ns, hold 0.220 ns
     views: func_fast worst setup slack 2.155 ns, hold 0.075 ns
@@ -167,7 +178,7 @@ What was not run
 ================
 
 ``make views`` was not run from a clean folder, since the layout was taken
-from run 006. Sign-off ran its routing and DRC checks only. No chip-level
-placer or router has read the abstract, so the OVERLAP outline and the pin
-access from the notch are checked by our own abstract check alone. The
-timing models are compared with the netlist at one output, not arc by arc.
+from run 006. Sign-off ran its routing and DRC checks only. The abstract has
+met a chip level only in the trial route with a stub of the correlator bank,
+and no chip-level placer has used its OVERLAP outline. The timing models are
+compared with the netlist at one output, not arc by arc.
