@@ -91,12 +91,16 @@ $(FINAL_DIR)/pfb.odb: $(ECO_DIR)/pfb.odb $(FINAL_SCRIPTS) $(SDC_FILE) flow/confi
 power-sources: $(FINAL_DIR)/pfb.odb scripts/feed_points.py
 	python3 scripts/feed_points.py $(FINAL_DIR)/pfb.def -o signoff/pfb_power.toml
 
-# Layout stream with the kit's cells and SRAMs
+# Layout stream with the kit's cells and SRAMs, then Activ and metal fill
 gds: $(FINAL_DIR)/pfb.gds
 
-$(FINAL_DIR)/pfb.gds: $(FINAL_DIR)/pfb.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/pfb.def $@ > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+$(FINAL_DIR)/pfb.gds: $(FINAL_DIR)/pfb.odb flow/gds.py flow/fill.py
+	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/pfb.def $(FINAL_DIR)/pfb_stream.gds > $(FINAL_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -3 $(FINAL_DIR)/gds.log
+	$(PYTHON_EXE) flow/fill.py $(FINAL_DIR)/pfb_stream.gds $(FINAL_DIR)/pfb.def $@ > $(FINAL_DIR)/fill.log 2>&1 \
+		|| { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
+	cat $(FINAL_DIR)/fill.log
 
 # Hand-off views of the final layout and their checks
 export VIEWS_DIR = $(BUILD)/views
