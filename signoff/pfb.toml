@@ -33,6 +33,7 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 [decks]
+density = true
 # Over 10,000 cells the extra rules are left out at a release as well
 extra_rules = false
 
