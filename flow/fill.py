@@ -47,8 +47,9 @@ LAYERS = [
      "mesh": (6.0, 4.0, 6.0, 4.0), "width": 5.0, "spacing": 3.0},
 ]
 
-# Fill stays this far inside the die's edge, so that it keeps its spacing
-# to whatever abuts the block at the top level
+# Fill stays inside the die's edge by its largest keep-out distance, and by
+# 1 um at least, so that it keeps its spacing to whatever abuts the block at
+# the top level (TopMetal1 fill, for one, stays 3 um inside)
 EDGE_MARGIN = 1.0
 MACROS = ("RM_IHPSG13_1P_",)
 BOUNDARY = (189, 0)
@@ -129,7 +130,6 @@ def main():
     outline = die_outline(def_file, layout.dbu)
     die = db.Region(outline)
     die_area = die.area() / um**2
-    inside = die.sized(-round(EDGE_MARGIN * um))
     cells = outlines(top, lambda name: not name.startswith(MACROS))
     macros = outlines(top, lambda name: name.startswith(MACROS))
     print(f"fill: die {die_area:.0f} um2, {cells.count()} cells, {macros.count()} macros, read in {time.time() - start:.0f} s")
@@ -154,6 +154,8 @@ def main():
         if "macros" in spec:
             keep += macros.sized(round(spec["macros"] * um))
 
+        margin = max(EDGE_MARGIN, spec["space"], spec.get("cells", 0.0))
+        inside = die.sized(-round(margin * um))
         fill = fill_pieces((mesh(frame, spec, um) - keep) & inside, spec, um)
         top.shapes(layout.layer(*spec["fill"])).insert(fill)
         fill_area = fill.area() / um**2
