@@ -198,7 +198,7 @@ doc/pfb_layout.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: views check-final scan-shift xcheck
+signoff: views check-final check-density scan-shift xcheck
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Release bars on the build that make signoff left: nothing may stand open
@@ -217,6 +217,14 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR)
+
+# Density of the filled layout over the L, globally and per window
+check-density: $(FINAL_DIR)/pfb.gds scripts/check_density.py
+	$(PYTHON_EXE) scripts/check_density.py $(FINAL_DIR)/pfb.gds $(FINAL_DIR)/pfb.def > $(FINAL_DIR)/check_density.log 2>&1 \
+		|| { cat $(FINAL_DIR)/check_density.log; exit 1; }
+	cat $(FINAL_DIR)/check_density.log
+
+.PHONY: check-density
 
 # Scan shift of the final netlist through every chain
 SCAN_SHIFT_DIR ?= $(BUILD)/scan_shift
