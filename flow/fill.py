@@ -27,22 +27,24 @@ import klayout.db as db
 # metal fill off Metal1 to Metal4, where their abstract blocks routing.
 # Metal1's mesh has the row pitch, with its gaps on the rails. Metal5 and
 # TopMetal1 are mostly free, so their meshes are sparser, to stay well under
-# the global maximum.
+# the global maximum. The cap of a layer bounds drawn shapes and fill in each
+# window's part inside the L, 5 points under the window maximum.
 ROW_PITCH = 3.78
 ROW_ORIGIN = 15.12
 LAYERS = [
     {"name": "Activ", "fill": (1, 22), "keep": [(1, 0)], "space": 0.42, "cells": 1.1, "macros": 1.1,
-     "mesh": (5.0, 0.6, 5.0, 0.6), "width": 1.0, "spacing": 0.42},
+     "mesh": (5.0, 0.6, 5.0, 0.6), "width": 1.0, "spacing": 0.42, "cap": 0.60},
     {"name": "Metal1", "fill": (8, 22), "keep": [(8, 0), (8, 2)], "space": 0.45, "macros": 0.45,
-     "mesh": (5.0, 0.45, ROW_PITCH - 0.42, 0.42), "origin": ROW_ORIGIN - 0.21, "width": 1.0, "spacing": 0.42},
+     "mesh": (5.0, 0.45, ROW_PITCH - 0.42, 0.42), "origin": ROW_ORIGIN - 0.21, "width": 1.0, "spacing": 0.42,
+     "cap": 0.70},
     {"name": "Metal2", "fill": (10, 22), "keep": [(10, 0), (10, 2)], "space": 0.42, "macros": 0.42,
-     "mesh": (5.0, 0.42, 5.0, 0.42), "width": 1.0, "spacing": 0.42},
+     "mesh": (5.0, 0.42, 5.0, 0.42), "width": 1.0, "spacing": 0.42, "cap": 0.70},
     {"name": "Metal3", "fill": (30, 22), "keep": [(30, 0), (30, 2)], "space": 0.42, "macros": 0.42,
-     "mesh": (5.0, 0.42, 5.0, 0.42), "width": 1.0, "spacing": 0.42},
+     "mesh": (5.0, 0.42, 5.0, 0.42), "width": 1.0, "spacing": 0.42, "cap": 0.70},
     {"name": "Metal4", "fill": (50, 22), "keep": [(50, 0), (50, 2)], "space": 0.42, "macros": 0.42,
-     "mesh": (5.0, 0.42, 5.0, 0.42), "width": 1.0, "spacing": 0.42},
+     "mesh": (5.0, 0.42, 5.0, 0.42), "width": 1.0, "spacing": 0.42, "cap": 0.70},
     {"name": "Metal5", "fill": (67, 22), "keep": [(67, 0), (67, 2)], "space": 0.45,
-     "mesh": (4.5, 0.6, 4.5, 0.6), "width": 1.0, "spacing": 0.42},
+     "mesh": (4.5, 0.6, 4.5, 0.6), "width": 1.0, "spacing": 0.42, "cap": 0.70},
     {"name": "TopMetal1", "fill": (126, 22), "keep": [(126, 0), (126, 2)], "space": 3.0,
      "mesh": (6.0, 4.0, 6.0, 4.0), "width": 5.0, "spacing": 3.0},
 ]
@@ -53,6 +55,10 @@ LAYERS = [
 EDGE_MARGIN = 1.0
 MACROS = ("RM_IHPSG13_1P_",)
 BOUNDARY = (189, 0)
+
+# Density windows of the kit's deck
+WINDOW = 800.0
+WINDOW_STEP = 400.0
 
 
 def die_outline(def_file, dbu):
@@ -119,6 +125,59 @@ def fill_pieces(pieces, spec, um):
     return pieces - pieces.interacting(close)
 
 
+def windows(die, um):
+    """The density windows of the kit's deck: 800 um, stepped by 400 um from the lower left, plus a row and a column
+    that end on the far edges."""
+    size = round(WINDOW * um)
+    step = round(WINDOW_STEP * um)
+
+    def starts(low, high):
+        if high - low <= size:
+            return [low]
+        origins = [low + index * step for index in range(1 + (high - low - size) // step)]
+        if origins[-1] + size < high:
+            origins.append(high - size)
+        return origins
+
+    frame = die.bbox()
+    for x in starts(frame.left, frame.right):
+        for y in starts(frame.bottom, frame.top):
+            box = db.Box(x, y, x + size, y + size)
+            part = die & db.Region(box)
+            if not part.is_empty():
+                yield box, part
+
+
+def thin_dense_windows(fill, drawn_shapes, die, spec, um):
+    # A window whose part inside the L holds little drawn metal, such as the
+    # strip under the notch, takes the mesh's open coverage, which is over the
+    # kit's window maximum on Metal2 to Metal4. There one mesh cell in every m
+    # loses its fill, with m chosen to bring the window under the cap.
+    pitch_x = round((spec["mesh"][0] + spec["mesh"][1]) * um)
+    pitch_y = round((spec["mesh"][2] + spec["mesh"][3]) * um)
+    origin = round(spec.get("origin", 0.0) * um)
+    for box, part in windows(die, um):
+        area = part.area()
+        fill_area = fill.area(box)
+        density = (drawn_shapes.area(box) + fill_area) / area
+        if density <= spec["cap"]:
+            continue
+        period = max(2, int(fill_area / area / (density - spec["cap"])))
+        dropped = db.Region()
+        for piece in fill.inside(part).each():
+            center = piece.bbox().center()
+            if (center.x // pitch_x + 2 * ((center.y - origin) // pitch_y)) % period == 0:
+                dropped.insert(piece)
+        fill -= dropped
+        after = (drawn_shapes.area(box) + fill.area(box)) / area
+        print(
+            f"fill: {spec['name']:<9} window ({box.left / um:.0f}, {box.bottom / um:.0f})-({box.right / um:.0f}, "
+            f"{box.top / um:.0f}) from {100 * density:.1f}% to {100 * after:.1f}% over its part in the L, "
+            f"fill dropped in one cell of {period}"
+        )
+    return fill
+
+
 def main():
     gds_in, def_file, gds_out = sys.argv[1:4]
     start = time.time()
@@ -143,10 +202,12 @@ def main():
     for spec in LAYERS:
         begin = time.time()
         drawn_area = 0.0
+        drawn_shapes = db.Region()
         keep = db.Region()
         for layer in spec["keep"]:
             shapes = drawn(layout, top, layer)
             if layer[1] == 0:
+                drawn_shapes = shapes
                 drawn_area = shapes.area() / um**2
             keep += shapes.sized(round(spec["space"] * um))
         if "cells" in spec:
@@ -157,6 +218,8 @@ def main():
         margin = max(EDGE_MARGIN, spec["space"], spec.get("cells", 0.0))
         inside = die.sized(-round(margin * um))
         fill = fill_pieces((mesh(frame, spec, um) - keep) & inside, spec, um)
+        if "cap" in spec:
+            fill = thin_dense_windows(fill, drawn_shapes, die, spec, um)
         top.shapes(layout.layer(*spec["fill"])).insert(fill)
         fill_area = fill.area() / um**2
         print(
