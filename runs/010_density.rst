@@ -17,6 +17,8 @@ d1     a first fill, sparser on Metal2 to Metal5 and without   the deck alone, s
        the clean-up of narrow corners
 d2     ``make gds BUILD=build/d2 -o build/d2/final/pfb.odb``   sign-off drc and lvs
        with the fill of commit 07bd2b2
+d3     the same with the fill of commit 04a3673, which thins   ``scripts/check_density.py``,
+       the mesh in windows over the cap                        sign-off drc and lvs
 =====  ======================================================  ====================================
 
 The rules
@@ -150,8 +152,8 @@ window (um)                share in the L  density needed in the L
 =========================  ==============  ===========================
 
 No fill in the L can reach these, and the L is the specification's outline.
-The deck reports the density of their L part, which lies between 35% and
-65% on every layer (Metal4 reaches 75.5% in the first window). On the chip
+The density of their L part lies between 35% and 65% on every layer of
+build d3 (see the next section for Metal4 in the first window). On the chip
 these windows are measured with the correlator bank in the notch.
 
 Activ in the window (1994, 800)-(2794, 1600) (AFil.g2, 22.1% of the window
@@ -169,6 +171,79 @@ No failure lies inside the kit's SRAM macros. The four covariance banks and
 the noise bank carry 37% Activ and 37 to 47% of Metal1 to Metal4 inside
 their outlines, and every window over them passes.
 
+Density over the L
+==================
+
+Because the deck counts the notch as empty, it can neither pass nor fail the
+L part of a window that crosses the notch. ``scripts/check_density.py``
+measures what the deck cannot. It reads the filled GDS and the final DEF's
+die, counts drawn and fill datatypes as the deck does (Activ with its mask
+datatype, metals less their slits), and checks the global range of Activ,
+GatPoly, Metal1 to Metal5 and TopMetal1 over the L. For Activ and Metal1 to
+Metal5 it takes every 800 um window of the deck's grid, stepped by 400 um from
+the lower left with a last row and column that end on the far edges, and
+divides the shapes in the window by the window's area inside the L. That is
+29 windows on this outline, since the one at (1994, 1351) lies wholly in the
+notch. TopMetal2 is printed as top level and not judged. It also fails when
+the GDS has a prBoundary other than the DEF's die, a drawn layer is missing
+or an input can't be read. ``make check-density`` runs it, and ``make
+signoff`` depends on that target. It takes about 2 minutes with four
+processes. On the unfilled and the filled d2 GDS its global figures agree
+with the deck's table above to the second decimal.
+
+On the unfilled stream of d2 (``build/d2/final/pfb_stream.gds``) it fails,
+as it must::
+
+    density: Activ     global  33.89%, windows  28.06% to  36.61% (most at (400.00, 400.00)-(1200.00, 1200.00))  FAIL AFil.g 35%
+    density: Metal2    global  12.36%, windows   3.85% to  21.31% (most at (1994.08, 0.00)-(2794.08, 800.00))  FAIL M2.j 35%, 29 windows
+    density:   M2Fil.h 25%:  14.15% in (0.00, 0.00)-(800.00, 800.00), 100% of it in the L
+    density: TopMetal1 global   7.81%  FAIL TM1.c 25%
+    density: FAIL, 12 failures
+
+On the filled d2 GDS it found one real fault::
+
+    density: Metal4    global  51.26%, windows  33.96% to  75.49% (most at (1994.08, 1200.00)-(2794.08, 2000.00))  FAIL 1 windows
+    density:   M4Fil.k 75%:  75.49% in (1994.08, 1200.00)-(2794.08, 2000.00), 11% of it in the L
+
+The L part of that window is the strip under the notch, 800 um by 89 um.
+Only 1.85% of it is drawn Metal4, so the fill covers it at close to the
+mesh's open coverage of 85%, which is above the window maximum. In a whole
+window routed metal dilutes that, but this strip holds almost none. The deck
+missed it because it divides by the whole window.
+
+The fill now gives each layer a cap, 5 points under its window maximum (70%
+for the metals, 60% for Activ). After the mesh is cut, the fill measures every
+window's L part, and where drawn shapes and fill exceed the cap it drops the
+fill of one mesh cell in every m, with m chosen so that the share dropped
+covers the excess. Only removing fill keeps the width and spacing of what
+is left. On d3 one window was thinned::
+
+    fill: Metal4    window (1994, 1200)-(2794, 2000) from 75.5% to 70.0% over its part in the L, fill dropped in one cell of 13
+
+That took about 4,000 um2 of Metal4 fill out of the strip, so neighbouring
+windows hardly change. The check then passes on the d3 GDS (``make check-density
+BUILD=build/d3``)::
+
+    density: PASS, 0 failures
+
+=========  ============  =====================  =====================  ===========
+layer      global, d3    window min, d3         window max, d2 / d3    rules
+=========  ============  =====================  =====================  ===========
+Activ      37.64         35.39                  42.78 / 42.76          35-55, 25-65
+GatPoly    22.73         n/a                    n/a                    15 min
+Metal1     53.23         50.95                  62.17 / 62.17          35-60, 25-75
+Metal2     45.76         36.09                  64.80 / 64.80          35-60, 25-75
+Metal3     43.11         32.33                  58.59 / 58.59          35-60, 25-75
+Metal4     51.18         33.96                  75.49 / 70.00          35-60, 25-75
+Metal5     50.01         30.91                  62.82 / 62.82          35-60, 25-75
+TopMetal1  36.28         n/a                    n/a                    25-70
+TopMetal2  0.00          n/a                    n/a                    top level
+=========  ============  =====================  =====================  ===========
+
+The window minimums are the same on d2 and d3. Activ and TopMetal1 are
+lower globally on d3 than on d2 (37.65% and 36.69%) because of the wider
+edge margin of commit 7ad3062.
+
 What was not checked
 ====================
 
@@ -179,5 +254,7 @@ The committed fill keeps TopMetal1 and Activ further from the die edge than
 the fill of build d2 (3 um and 1.1 um, against 1 um), after the GDS check of
 ``make views`` found TopMetal1 fill within 1.64 um of the notch on d2. That
 change lowers the fill of TopMetal1 from 28.88% to 28.47% and that of Activ
-from 3.77% to 3.75% (``flow/fill.py`` on the d2 stream). The GDS check of
-``make views`` passes on that GDS, which had no new sign-off run.
+from 3.77% to 3.75% (``flow/fill.py`` on the d2 stream). Build d3 carries
+both that margin and the window cap, and the GDS check of ``make views``
+(``flow/check_gds.py``, run alone) passes on it. The thinning only removes
+fill, so the width and spacing of the fill were not checked again.
