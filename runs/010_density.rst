@@ -240,6 +240,17 @@ TopMetal1  36.28         n/a                    n/a                    25-70
 TopMetal2  0.00          n/a                    n/a                    top level
 =========  ============  =====================  =====================  ===========
 
+Sign-off's drc and lvs on d3 (``--only drc,lvs``, 23 minutes) gave the same
+result as on d2. The main deck stayed clean, lvs passed, and only the known
+density items stand open::
+
+    PASS  lvs          11 of 11 items passed, 1051 s
+    OPEN  drc          3 of 10 items passed, 1392 s
+            fail rule/AFil.g2: 4 of '5.6. AFil.g2: [...]' at (2000.00, 1600.00) in pfb, (2000.00, 1750.82) in pfb, (2394.08, 1200.00) in pfb and 1 more
+            fail rule/M1Fil.h: 3 of '5.18. M1Fil.h: [...]' at (2000.00, 1600.00) in pfb, (2000.00, 1750.82) in pfb, (2394.08, 1600.00) in pfb
+            (M2Fil.h to M5Fil.h: the same three windows)
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1397.04, 1075.41) in pfb
+
 The window minimums are the same on d2 and d3. Activ and TopMetal1 are
 lower globally on d3 than on d2 (37.65% and 36.69%) because of the wider
 edge margin of commit 7ad3062.
