@@ -272,14 +272,35 @@ share, measured at its supply pins. The chip's grid adds its own drop on top,
 so the chip must keep its share within what is left. Run 006 measured 0.14%
 (1.7 mV) on the worst rail with these feed points.
 
+Fill and density
+================
+
+The GDS carries Activ, Metal1 to Metal5 and TopMetal1 fill on datatype 22
+of the top cell, written by ``flow/fill.py`` in ``make gds``, and the L on
+prBoundary, so that the kit's density deck measures the block's own area.
+Fill keeps at least 3 um from the die edge, so nothing but the pins comes
+within spacing of the notch. TopMetal2 carries nothing.
+
+The kit's density rules run in sign-off. Every global rule passes except
+TopMetal2's 25% minimum, which the chip's TopMetal2 grid and fill must meet
+over the block. The deck's 800 um windows count the empty notch as 0%, so
+the three windows that lie mostly over the notch, and an Activ window that
+is 39% notch, fail there. ``scripts/check_density.py`` (``make
+check-density``) measures each window over its part in the L, and every
+window passes. The chip level must judge those windows with the correlator
+bank in place: its part of each must bring the whole window to 25% of Activ
+and of each metal. Figures are in run 010.
+
 What was not checked
 ====================
 
 ======================================  =================================================
 item                                    state
 ======================================  =================================================
-the kit's extra DRC rules and density   not run (the configuration leaves them out above
-                                        10,000 cells)
+the kit's extra DRC rules              not run (a release leaves them out above 10,000
+                                        cells)
+density windows over the notch, and     judged by the chip level (see Fill and density)
+TopMetal2 density
 SRAM insides                            black boxes in DRC and LVS
 equivalence of the final netlist        33 of 64,830 compare points (the C/N0 estimator's
                                         cross products) rest on 20,000 random cycles
