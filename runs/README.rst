@@ -7,7 +7,9 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; run 006 is sign-off's.
+flow's own; runs 006 and 008 are sign-off's, run 009 reads the hand-off
+views in OpenSTA. Run 010's DRC count is the kit's density items, all of
+them windows over the notch or TopMetal2 (see its record).
 
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
 run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow  DRC    area (um2)  record
@@ -18,5 +20,9 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 004   2026-12-21  b004fee   detailed place     +0.350    0         n/a      n/a       n/a    1,808,210   004_placement_closure.rst
 005   2026-12-21  ae8110f   GDS (flow)         +0.545    0         +0.082   0 (76)    n/a    1,766,393   005_back_end.rst
 006   2026-12-21  e3682bd   SIGNOFF PASS       +0.095    0         +0.063   0         0      1,766,393   006_signoff.rst
-007   2026-12-21  e3682bd   mutants            n/a       n/a       n/a      n/a       n/a    n/a         007_mutants.rst
+007   2026-12-21  3c35df7   mutants            n/a       n/a       n/a      n/a       n/a    n/a         007_mutants.rst
+008   2026-12-21  829a942   GDS, slack only    +0.102    0         +0.063   n/a       n/a    1,766,393   008_timing_correlation.rst
+009   2026-12-21  447816f   hand-off views     +0.051    0         +0.066   n/a       0      1,766,393   009_handoff_views.rst
+010   2026-12-21  04a3673   DRC with density   n/a       n/a       n/a      n/a       20     1,766,393   010_density.rst
+011   2026-12-21  a977462   own checks         n/a       n/a       n/a      n/a       n/a    n/a         011_own_checks.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
