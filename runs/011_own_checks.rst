@@ -10,8 +10,11 @@ for the four-state check lies there as well, so ``rtl/`` was never touched.
 The scripts are those of commit a977462.
 
 Two checks passed a plainly bad input and were fixed first (see below). The
-abstract check of the hand-off views is not in this run, because it is being
-rewritten, and its failure will be recorded with that change.
+abstract check of the hand-off views is not in this run, because it was
+rewritten at the same time. Its failure on the abstract of run 006 is in the
+record of run 009, with those of the GDS check and the trial route from the
+notch. The density check's failure on the unfilled layout is in run 010, and
+the register skew script's in run 008.
 
 Results
 =======
