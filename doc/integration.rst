@@ -8,8 +8,9 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Figures come from the layout of run 006 (commit
-e3682bd) and, for the views, from run 009, whose record gives the commands.
+ports and registers). Figures come from run 012, ``make signoff`` on a clean
+checkout of commit 220929d (release 1.0), unless a row names another run.
+Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
 ================
@@ -46,14 +47,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 009 found exactly
+holds this for every datatype, fill included, and in run 012 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 009 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 012 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -90,7 +91,7 @@ constraints, shift     ``views/pfb_shift.sdc``  OpenSTA   as above, 40 ns clocks
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model takes the slow corner's
 clock-to-output times. The models carry no derate, so the top level puts its
-own 5% on their arcs. The read-back of run 009 gave these figures:
+own 5% on their arcs. The read-back of run 012 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -100,16 +101,17 @@ abstract against the netlist           636 pins on 634 ports and two supplies, 1
                                        TopMetal1 85.8%, TopMetal2 free
 pins reachable at their edge           129 ``meas_``, 66 ``aid_``, 439 others
 parasitics                             every driver annotated at both corners
-worst slack, func, slow / fast         setup +0.051 / +2.155 ns, hold +0.220 / +0.075 ns
-worst slack, shift, slow / fast        setup +16.747 / +18.593 ns, hold +0.215 / +0.066 ns
+worst slack, func, slow / fast         setup +0.053 / +2.155 ns, hold +0.220 / +0.075 ns
+worst slack, shift, slow / fast        setup +16.747 / +18.593 ns, hold +0.214 / +0.066 ns
 ``clk`` to ``res_valid``, slow / fast  model 3.770 / 1.578 ns, netlist 3.768 / 1.577 ns
 GDS                                    top cell ``pfb``, 354 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
 
-The netlist's slow setup slack reads 44 ps lower here than in sign-off
-(+0.095 ns in run 006), which extracts its own parasitics and reads the
-flow's SDC. The difference was not traced further.
+The netlist's slow setup slack reads 49 ps lower here than in sign-off
+(+0.102 ns in run 012). The views' parasitics come from the layout flow's
+extraction, which gives nets about 5% more capacitance than sign-off's own
+(run 008), so the views err on the safe side at the slow corner.
 
 Accumulate report
 -----------------
@@ -119,8 +121,8 @@ Accumulate report
 accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
 5% derates and 200 ps setup uncertainty from the SDC), and lists the start
 and end points, arrival, required time, slack, the slack of the closed loop
-from the accumulator back into itself, and the path's main stages. Run 009
-(generator of commit 96d3c4e) gave:
+from the accumulator back into itself, and the path's main stages. Run 012
+(commit 220929d) gave:
 
 ::
 
@@ -128,22 +130,25 @@ from the accumulator back into itself, and the path's main stages. Run 009
 
     lane  startpoint                                            endpoint                                   arrival  required    slack  loop slack
     0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[31]$_DFFE_PP_/D         7.656     8.403    0.747       0.988
-    1     g_lane[1].u_lane.u_multiplier.product[0]$_DFF_P_/Q    g_lane[1].u_lane.acc[1]$_DFFE_PP_/D          7.601     8.437    0.836       0.873
+    1     g_lane[1].u_lane.u_multiplier.product[0]$_DFF_P_/Q    g_lane[1].u_lane.acc[1]$_DFFE_PP_/D          7.600     8.436    0.836       0.873
     2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[14]$_DFFE_PP_/D         7.369     8.356    0.987       1.025
     3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[39]$_DFFE_PP_/D         7.711     8.420    0.709       1.177
 
     lane 0
-      launch clock latency 2.258, clock to Q 0.406
-      22 logic cells 3.720, 9 buffers and inverters 1.231, wires 0.041
+      launch clock latency 2.258, clock to Q 0.405
+      22 logic cells 3.717, 9 buffers and inverters 1.232, wires 0.044
       slowest cell 0.304 at g_lane[0].u_lane._10550_ (sg13g2_or2_2)
       capture clock latency 2.010, uncertainty 0.200, pessimism removed 0.127, setup 0.322
 
 Most paths start at ``first_pipe[3]``, which selects the addend of all 48
 accumulator bits. Run 006 quoted 0.876, 0.968, 1.084 and 0.819 ns from the
-flow's final report, which timed nominal parasitics. With the slow SPEF set
-back to nominal capacitance the generator gives 0.876, 0.969, 1.086 and
-0.820 ns, so the two reports agree on the same parasitics, and the 12% of
-slow-corner capacitance costs the loops 0.10 to 0.13 ns.
+flow's final report, which then timed nominal parasitics. On the layout of
+run 006, with the slow SPEF set back to nominal capacitance, this generator
+gave 0.876, 0.969, 1.086 and 0.820 ns (run 009), so the two reports agree on
+the same parasitics, and the 12% of slow-corner capacitance costs the loops
+0.10 to 0.13 ns. The flow's final report now times corner parasitics too
+(run 008) and reads them within 2 ps (0.746, 0.835, 0.985 and 0.709 ns in
+run 012).
 
 Clocks and resets
 =================
@@ -153,20 +158,20 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-009:
+012:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
 ===========  ======  ===========================  ==========================
-``clk``      slow    0.725 to 2.316               2.155
-``clk``      fast    0.342 to 1.090               0.918
+``clk``      slow    0.725 to 2.315               2.155
+``clk``      fast    0.342 to 1.089               0.918
 ``cfg_clk``  slow    0.796 to 0.844               0.962
 ``cfg_clk``  fast    0.332 to 0.373               0.401
 ===========  ======  ===========================  ==========================
 
 Each range runs from the earliest clock pin inside the block to the latest.
-The SRAMs' clock pins lead their channel registers by about 1 ns at the slow
-corner (run 006). The mean arrival is taken with the sign-off constraints, so
+The SRAMs' clock pins lead their channel registers by 1.01 to 1.27 ns at
+the slow corner and 0.42 to 0.52 ns at the fast one (run 008). The mean arrival is taken with the sign-off constraints, so
 it includes the 5% derates and the input driver on each clock port.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
@@ -208,7 +213,7 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 006.
+run 012.
 
 ======  =================================  =========================  =====  ==================================
 chain   ports                              clock                      flops  lockup point
@@ -269,7 +274,7 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 006 measured 0.14%
+so the chip must keep its share within what is left. Run 012 measured 0.14%
 (1.7 mV) on the worst rail with these feed points.
 
 Fill and density
