@@ -4,16 +4,16 @@ pfb,bench_cycles,45188
 pfb,bench_dump_to_result_cycles,14157
 pfb,bench_epoch_end_ns,198003
 pfb,bench_epoch_start_ns,101905
-pfb,cell_area_um2,2.2738e+06
+pfb,cell_area_um2,2.27364e+06
 pfb,core_area_um2,5.90329e+06
 pfb,die_area_um2,6.00956e+06
 pfb,excepted_endpoints,1366
 pfb,exceptions,11
-pfb,hold_slack_ns,0.063429
+pfb,hold_slack_ns,0.063456
 pfb,max_delays_ns,6.788
 pfb,period_ns,6.788
 pfb,power_mw,102.873
-pfb,setup_slack_ns,0.095358
+pfb,setup_slack_ns,0.101745
 pfb,synth_cells,97140
 pfb,timed_endpoints,93829
-pfb,wire_length_um,1.00668e+07
+pfb,wire_length_um,1.00674e+07
