@@ -307,8 +307,10 @@ the kit's extra DRC rules              not run (a release leaves them out above 
 density windows over the notch, and     judged by the chip level (see Fill and density)
 TopMetal2 density
 SRAM insides                            black boxes in DRC and LVS
-equivalence of the final netlist        33 of 64,830 compare points (the C/N0 estimator's
-                                        cross products) rest on 20,000 random cycles
+equivalence of the synthesized         34 of 64,830 compare points (the C/N0 estimator's
+netlist with the RTL                    cross products) rest on 64 random runs of 20,000
+                                        cycles; the final netlist is proved equal to the
+                                        synthesized one in full
 power                                   glitches left out
 the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``

@@ -108,7 +108,8 @@ What was not checked
 The kit's extra DRC rules did not run, as at a release of over 10,000
 cells. The SRAM macros are the kit's black boxes in DRC and LVS. The
 density windows over the notch and TopMetal2's density can only be judged
-at the chip level. Equivalence of the final netlist rests for 33 of the
-compare points on 20,000 random cycles (the C/N0 estimator's cross
-products). Power leaves out glitches. Timing does not see the metal fill,
+at the chip level. The synthesized netlist's equivalence with the RTL rests
+for 34 of 64,830 compare points (the C/N0 estimator's cross products) on 64
+random runs of 20,000 cycles; the final netlist is proved equal to the
+synthesized one in full. Power leaves out glitches. Timing does not see the metal fill,
 which lies in the GDS alone.
