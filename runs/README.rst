@@ -7,9 +7,11 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006 and 008 are sign-off's, run 009 reads the hand-off
-views in OpenSTA. Run 010's DRC count is the kit's density items, all of
-them windows over the notch or TopMetal2 (see its record).
+flow's own; runs 006, 008, 012 and 013 are sign-off's, run 009 reads the
+hand-off views in OpenSTA. The DRC count of runs 010, 012 and 013 is the
+kit's density items, all of them windows over the notch or TopMetal2 (see
+run 010); the main rules are clean. Area is that of the synthesized cells
+up to run 011 and of the placed cells from run 012.
 
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
 run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow  DRC    area (um2)  record
@@ -25,4 +27,6 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 009   2026-12-21  447816f   hand-off views     +0.051    0         +0.066   n/a       0      1,766,393   009_handoff_views.rst
 010   2026-12-21  04a3673   DRC with density   n/a       n/a       n/a      n/a       20     1,766,393   010_density.rst
 011   2026-12-21  a977462   own checks         n/a       n/a       n/a      n/a       n/a    n/a         011_own_checks.rst
+012   2026-12-21  220929d   SIGNOFF OPEN       +0.102    0         +0.063   0         20     2,273,639   012_closing_run.rst
+013   2026-12-21  220929d   release FAIL       +0.102    0         +0.063   0         20     2,273,639   013_release.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
