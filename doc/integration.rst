@@ -302,12 +302,12 @@ What was not checked
 ======================================  =================================================
 item                                    state
 ======================================  =================================================
-the kit's extra DRC rules              not run (a release leaves them out above 10,000
+the kit's extra DRC rules               not run (a release leaves them out above 10,000
                                         cells)
 density windows over the notch, and     judged by the chip level (see Fill and density)
 TopMetal2 density
 SRAM insides                            black boxes in DRC and LVS
-equivalence of the synthesized         34 of 64,830 compare points (the C/N0 estimator's
+equivalence of the synthesized          34 of 64,830 compare points (the C/N0 estimator's
 netlist with the RTL                    cross products) rest on 64 random runs of 20,000
                                         cycles; the final netlist is proved equal to the
                                         synthesized one in full
