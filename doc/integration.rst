@@ -286,15 +286,30 @@ prBoundary, so that the kit's density deck measures the block's own area.
 Fill keeps at least 3 um from the die edge, so nothing but the pins comes
 within spacing of the notch. TopMetal2 carries nothing.
 
-The kit's density rules run in sign-off. Every global rule passes except
-TopMetal2's 25% minimum, which the chip's TopMetal2 grid and fill must meet
-over the block. The deck's 800 um windows count the empty notch as 0%, so
-the three windows that lie mostly over the notch, and an Activ window that
-is 39% notch, fail there. ``scripts/check_density.py`` (``make
-check-density``) measures each window over its part in the L, and every
-window passes. The chip level must judge those windows with the correlator
-bank in place: its part of each must bring the whole window to 25% of Activ
-and of each metal. Figures are in run 010.
+The kit's density rules are not run at the block level. They are rules of
+the whole chip: TopMetal2's global minimum of 25% falls on a layer that the
+specification gives to the top level, where the block draws nothing, and the
+800 um windows of Activ and Metal1 to Metal5 reach over the notch, which the
+correlator bank fills. Sign-off runs the kit's main deck on the filled GDS,
+and the density deck is left off (``[decks]`` in the sign-off
+configuration).
+
+The one run of the density deck on the block (run 010) passed every global
+rule but TopMetal2's (0%). It failed AFil.g2 and M1Fil.h to M5Fil.h in three
+windows that lie only 11 to 35% inside the L, which would need 71 to 225%
+density there, and in one Activ window that is 39% notch (22.1% over the
+whole window, about 36% over its part in the L).
+
+``make check-density`` (``scripts/check_density.py``) reports each layer's
+density over the L, globally and in every 800 um window stepped by 400 um,
+for the chip's fill plan. Over the L every window lies within the kit's
+ranges. The chip level must bring:
+
+- TopMetal2 at 25% or more over the block, from its own grid and fill;
+- in each window that overlaps the notch, enough Activ and Metal1 to Metal5
+  in the correlator bank's part to bring the whole window to 25%, using the
+  block's density over its part from the report;
+- the kit's density deck run on the chip's GDS with both in place.
 
 What was not checked
 ====================
@@ -304,8 +319,8 @@ item                                    state
 ======================================  =================================================
 the kit's extra DRC rules               not run (a release leaves them out above 10,000
                                         cells)
-density windows over the notch, and     judged by the chip level (see Fill and density)
-TopMetal2 density
+the kit's density rules                 not run at the block level; the chip level runs
+                                        them (see Fill and density)
 SRAM insides                            black boxes in DRC and LVS
 equivalence of the synthesized          34 of 64,830 compare points (the C/N0 estimator's
 netlist with the RTL                    cross products) rest on 64 random runs of 20,000

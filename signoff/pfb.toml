@@ -33,7 +33,10 @@ stage = "layout"
 reason = "scan chains are stitched by location after the first global placement"
 
 [decks]
-density = true
+# The kit's density rules are rules of the whole chip: TopMetal2 belongs to
+# the top level, and the 800 um windows reach over the notch, which the
+# correlator bank fills. The chip level runs them with both in place.
+density = false
 # Over 10,000 cells the extra rules are left out at a release as well
 extra_rules = false
 
