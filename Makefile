@@ -153,6 +153,19 @@ $(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef $(VIEWS_DIR)/pfb_%.sdc: export VI
 equivalence: $(PLACE_DIR)/pfb.odb
 	$(equivalence)
 
+# Units proved alone against their RTL, register by register
+include tools/unit_equivalence.mk
+UNIT_EQ_DIR ?= $(BUILD)/equivalence_units
+EQUIVALENCE_UNITS = u_cn0
+
+equivalence-units: $(foreach unit,$(EQUIVALENCE_UNITS),equivalence-synth-$(unit) equivalence-final-$(unit))
+
+equivalence-synth-%: $(SYNTH_DIR)/pfb.v
+	$(call equivalence_unit,$(SYNTH_DIR)/pfb.v,$(UNIT_EQ_DIR)/synth_$*,$*)
+
+equivalence-final-%: $(FINAL_DIR)/pfb.odb
+	$(call equivalence_unit,$(FINAL_DIR)/pfb.v,$(UNIT_EQ_DIR)/final_$*,$*)
+
 # Constraints of every mode against the limits, on the placed design
 early: $(PLACE_DIR)/pfb.odb
 	signoff run signoff/pfb.toml --early $(PLACE_DIR)/pfb.def
@@ -198,7 +211,7 @@ doc/pfb_layout.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: views check-final check-density scan-shift xcheck
+signoff: views check-final check-density scan-shift xcheck equivalence-units
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Release bars on the build that make signoff left: nothing may stand open
@@ -244,4 +257,4 @@ KIT_MODELS = $(foreach macro,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bis
 xcheck: $(RTL_FILES) tb/xcheck_tb.sv
 	$(call xcheck,$(KIT_MODELS))
 
-.PHONY: scan-shift xcheck
+.PHONY: scan-shift xcheck equivalence-units
