@@ -322,10 +322,12 @@ the kit's extra DRC rules               not run (a release leaves them out above
 the kit's density rules                 not run at the block level; the chip level runs
                                         them (see Fill and density)
 SRAM insides                            black boxes in DRC and LVS
-equivalence of the synthesized          34 of 64,830 compare points (the C/N0 estimator's
-netlist with the RTL                    cross products) rest on 64 random runs of 20,000
-                                        cycles; the final netlist is proved equal to the
-                                        synthesized one in full
+equivalence of the synthesized          sign-off's RTL check leaves 34 of 64,830 compare
+netlist with the RTL                    points (the C/N0 estimator's cross products) to 64
+                                        random runs; they are proved on the unit alone,
+                                        against its RTL behind restated border lines
+                                        (run 014); the final netlist is proved equal to
+                                        the synthesized one in full
 power                                   glitches left out
 the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``
