@@ -27,7 +27,7 @@ FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_r
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
 	flow/post_tree.tcl flow/clock_latency.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
+.PHONY: all synth floorplan place cts route eco eco-rtl final gds views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -78,6 +78,17 @@ $(ECO_DIR)/pfb.odb: $(ROUTE_DIR)/pfb.odb $(ECO_SCRIPTS) $(SDC_FILE) flow/config.
 	mkdir -p $(ECO_DIR)
 	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	cat $(ECO_DIR)/slack.rpt
+
+# Release 1.2 RTL: a copy of the frozen RTL with the functional ECO applied
+ECO_RTL_DIR = $(BUILD)/eco_rtl
+
+eco-rtl: $(ECO_RTL_DIR)/rtl/pfb.sv
+
+$(ECO_RTL_DIR)/rtl/pfb.sv: $(RTL_FILES) eco/rtl.patch
+	rm -rf $(ECO_RTL_DIR)
+	mkdir -p $(ECO_RTL_DIR)
+	cp -r rtl $(ECO_RTL_DIR)/rtl
+	patch -d $(ECO_RTL_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
 
 # Fill, final database, DEF and netlist
 final: $(FINAL_DIR)/pfb.odb
@@ -216,7 +227,7 @@ ci:
 	$(MAKE) xcheck
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR) $(ECO_RTL_DIR)
 
 # Density of the filled layout over the L, globally and per window
 check-density: $(FINAL_DIR)/pfb.gds scripts/check_density.py
