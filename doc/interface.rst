@@ -65,7 +65,8 @@ record joins the queue of lane ``c mod LANES``.
 
 - during a compute reset and until the configuration has landed after either
   reset,
-- while ``bist_en`` is high and until the macros are back in functional mode,
+- from the first edge after ``bist_en`` is sampled high until the logic is
+  released after it (see `BIST`_),
 - while any lane queue has no room for one more record (16 each), because
   ready may not depend on the incoming channel,
 - in the cycle after a transfer, while the record's two words are written.
@@ -95,7 +96,8 @@ counted in ``UNAIDED`` and reported with the unaided flag.
 Results
 =======
 
-Each channel's result is two beats. ``res_valid`` is low in reset and BIST.
+Each channel's result is two beats. ``res_valid`` is low in reset and, from
+the first edge after ``bist_en`` is sampled high, in BIST (see `BIST`_).
 
 ====  ===========  =================================================
 beat  bits         contents
@@ -182,6 +184,12 @@ event                what the ports see
 ``cfg_rst_n``        registers accept accesses from the first ``cfg_clk`` edge after
 released             the synchronizer; ready outputs rise once the reset values have
                      landed in the compute domain
+``bist_en`` high     from the edge after the first that samples ``bist_en`` high,
+                     ``meas_ready``, ``aid_ready`` and ``res_valid`` low; traffic is
+                     lost as at ``rst_n`` low, but status counters and the applied
+                     configuration are kept; the register port keeps working
+``bist_en`` low      transfers are taken again from edge m+7 (see `BIST`_); every
+                     channel starts from the configuration
 ===================  ===============================================================
 
 Where requests meet
@@ -198,22 +206,53 @@ aiding for a channel being started       cannot happen: ``aid_ready`` is low whi
 two records of one channel               they run one after the other, in order
 register write and configuration copy    the copy takes the set as it was when sent; the
                                          write goes with the next set
-``bist_en`` and traffic                  traffic is dropped as by a compute reset, after
-                                         the enables' guard cycle
+record or beat and ``bist_en``           see the table in `BIST`_
+register access and ``bist_en``          an access during a BIST session or in the first
+                                         cycle after it completes as at any other time,
+                                         with ``reg_ack`` and read data as in
+                                         `Register port`_
 results of one slot                      lane order; the order between slots is free
 =======================================  ====================================================
 
 BIST
 ====
 
-While ``bist_en`` is high, a request presented at clock edge n (``bist_men``
+While ``bist_en`` is high, a request presented at clock edge k (``bist_men``
 high, with ``bist_wen`` or ``bist_ren``) reaches the selected macro at edge
-n+2. Read data appears on ``bist_dout`` after edge n+5 and holds until the
+k+2. Read data appears on ``bist_dout`` after edge k+5 and holds until the
 next read. ``bist_dout`` is 0 when no read has been made since ``bist_en``
 rose. Requests may be presented every cycle. Raising ``bist_en`` takes two
 cycles to reach the macros, and the first request should come at least four
-cycles after ``bist_en`` rises. After ``bist_en`` falls, the ready outputs
-rise within 16 cycles once the configuration is in place. A BIST session keeps
-``bist_en`` high for at least four cycles. A shorter pulse is outside this
-interface: after a one-cycle pulse ``meas_ready`` can still be high at the
-first edge after ``bist_en`` falls.
+cycles after ``bist_en`` rises.
+
+BIST holds the functional logic as a compute reset does. Let edge n be the
+first edge that samples ``bist_en`` high and edge m the last, so the session
+lasts m-n+1 cycles, one or more. ``meas_ready``, ``aid_ready`` and
+``res_valid`` are low at every edge from n+1 to m+6, so no transfer is taken
+on those ports while the logic behind them is held. From edge m+7 the ports
+take transfers again under their usual conditions, once the configuration has
+landed, and every channel starts from the configuration at its next
+measurement. For example, after a one-cycle pulse sampled at edge 100, a
+waiting record is taken at edge 107.
+
+=====================================  =======================================================
+transfer                               outcome
+=====================================  =======================================================
+record or aiding record taken at       lost, like every record queued, waiting or in flight
+edge n or earlier                      and every aiding record not yet used
+record or aiding record not taken by   waits and is taken at edge m+7 at the earliest, then
+edge n                                 served as after a compute reset
+result beat taken at edge n or         delivered
+earlier
+result beat offered but not taken by   withdrawn (``res_valid`` falls after edge n) and lost
+edge n                                 with the rest of its result, even if its beat 0 was
+                                       taken at edge n or earlier; the receiver drops a
+                                       beat 0 whose beat 1 never came
+=====================================  =======================================================
+
+``RESULTS`` counts a result once its beat 1 has been taken, so a result cut
+by BIST is not counted. Apart from a compute reset, this is the only case in
+which ``res_valid`` falls before its beat is taken.
+
+Release 1.1 requires BIST sessions of four cycles or more, and release 1.2
+does not.

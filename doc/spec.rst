@@ -518,6 +518,17 @@ back in functional mode, so BIST patterns are never taken for records, states
 or aiding (review item R10). The wrappers force ``A_MEN`` and ``A_BIST_MEN``
 low for one cycle on each side of a change of ``A_BIST_EN``.
 
+The intake, the sequencer and the result port each take the hold from a flop
+of their own, set at the first edge that samples ``bist_en`` high and cleared
+four cycles after ``bist_en_q`` falls. The hold therefore acts from the next
+edge, so the ``meas_ready``, ``aid_ready`` and ``res_valid`` flops also take
+``bist_en`` straight from the port and are cleared at that first edge. Without
+that, a record or a result beat could be taken at the next edge and then be
+lost, which a one-cycle pulse shows because ``bist_en`` is already low there.
+The port-to-flop path crosses the die from the left edge within the 3.4 ns
+input budget. Every session length, one cycle included, then gives the edges
+that the interface specification states.
+
 Floorplan
 =========
 
