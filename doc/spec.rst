@@ -525,8 +525,8 @@ edge, so the ``meas_ready``, ``aid_ready`` and ``res_valid`` flops also take
 ``bist_en`` straight from the port and are cleared at that first edge. Without
 that, a record or a result beat could be taken at the next edge and then be
 lost, which a one-cycle pulse shows because ``bist_en`` is already low there.
-The port-to-flop path crosses the die from the left edge within the 3.4 ns
-input budget. Every session length, one cycle included, then gives the edges
+The port-to-flop path crosses the die from the left edge and must meet the
+3.4 ns input budget like the path to the hold flops. Every session length, one cycle included, then gives the edges
 that the interface specification states.
 
 Floorplan
