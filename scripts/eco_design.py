@@ -1,0 +1,35 @@
+#!/usr/bin/env python3
+"""Design description of the functional ECO: the release's, with the patched RTL and bench copies."""
+
+import argparse
+import json
+import os
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design", help="design description of the release")
+    parser.add_argument("--rtl", required=True, help="folder that holds the patched copy of rtl/")
+    parser.add_argument("--bench", required=True, help="folder that holds the patched copy of tb/")
+    parser.add_argument("-o", "--output", required=True)
+    args = parser.parse_args()
+
+    design = json.load(open(args.design))
+
+    def moved(path, folder):
+        top, _, rest = path.partition("/")
+        target = os.path.join(folder, top, rest)
+        if not os.path.isfile(target):
+            raise SystemExit(f"eco_design: {target} is missing")
+        return target
+
+    design["files"] = [moved(path, args.rtl) if path.startswith("rtl/") else path for path in design["files"]]
+    design["bench"]["files"] = [moved(path, args.bench) if path.startswith("tb/") else path
+                                for path in design["bench"]["files"]]
+    with open(args.output, "w") as file:
+        json.dump(design, file, indent=2)
+        file.write("\n")
+
+
+if __name__ == "__main__":
+    main()
