@@ -281,6 +281,13 @@ xcheck: $(RTL_FILES) tb/xcheck_tb.sv
 # tool, the gates that the layout lacks by scripts/eco_patch.py, and
 # flow/functional_eco.tcl puts them into the released database.
 FUNCTIONAL_ECO_DIR = $(BUILD)/functional_eco
+
+# The ECO's layout takes the final stage's place for its DEF, netlists, fill,
+# GDS, views and checks: the release's rules make them, in a make call with
+# FINAL_DIR and VIEWS_DIR pointed at it. That call never remakes the ECO's
+# database, so the ECO's rules below are left out of it, and a new ECO
+# database takes its GDS and views away.
+ifneq ($(FINAL_DIR),$(FUNCTIONAL_ECO_DIR))
 ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
 ECO_BENCH_PATCH ?= eco/tb.patch
@@ -307,18 +314,15 @@ $(ECO_PATCH_FILE): $(FUNCTIONAL_ECO_DIR)/points.txt $(ECO_SYNTH_DIR)/pfb.v $(FIN
 		--liberty $(STDCELL_SLOW_LIB) --lef $(SC_LEF) $(SRAM_LEFS) --hold scan_en=0 test_mode=0 \
 		--points $(FUNCTIONAL_ECO_DIR)/points.txt -o $@
 
-# The ECO's layout takes the final stage's place: its DEF, netlists, fill,
-# GDS, views and checks are made by the release's rules with FINAL_DIR and
-# VIEWS_DIR pointed at it. The release's route and ECO databases are not
-# remade on its account.
 functional-eco: $(FUNCTIONAL_ECO_DIR)/pfb.odb
 
 export FUNCTIONAL_ECO_DIR
 $(FUNCTIONAL_ECO_DIR)/pfb.odb: $(ECO_PATCH_FILE) $(FINAL_DIR)/pfb.odb flow/functional_eco.tcl $(FINAL_SCRIPTS) $(SDC_FILE) flow/config.mk
+	rm -rf $(FUNCTIONAL_ECO_DIR)/pfb.gds $(FUNCTIONAL_ECO_DIR)/pfb_stream.gds $(FUNCTIONAL_ECO_DIR)/views
 	$(call layout,flow/functional_eco.tcl,$(FUNCTIONAL_ECO_DIR)/functional_eco.log)
 	cat $(FUNCTIONAL_ECO_DIR)/changes.rpt $(FUNCTIONAL_ECO_DIR)/slack.rpt
 
-ECO_MAKE = $(MAKE) -o $(ECO_DIR)/pfb.odb FINAL_DIR=$(FUNCTIONAL_ECO_DIR) VIEWS_DIR=$(FUNCTIONAL_ECO_DIR)/views
+ECO_MAKE = $(MAKE) -o $(FUNCTIONAL_ECO_DIR)/pfb.odb FINAL_DIR=$(FUNCTIONAL_ECO_DIR) VIEWS_DIR=$(FUNCTIONAL_ECO_DIR)/views
 
 eco-gds: $(FUNCTIONAL_ECO_DIR)/pfb.odb
 	$(ECO_MAKE) gds
@@ -343,3 +347,4 @@ $(FUNCTIONAL_ECO_DIR)/design.json: design.json $(ECO_RTL_DIR)/rtl/pfb.sv $(ECO_B
 eco-checks: eco-views eco-bench
 	$(ECO_MAKE) check-final check-density scan-shift SCAN_SHIFT_DIR=$(FUNCTIONAL_ECO_DIR)/scan_shift
 	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(FUNCTIONAL_ECO_DIR)/xcheck
+endif

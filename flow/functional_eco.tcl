@@ -109,10 +109,10 @@ foreach gate $gates {
         error "functional_eco: no master $master_name"
     }
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_$output]
     [$inst findITerm $output] connect $net
     dict set new_nets $name $net
-    dict set touched $name 1
+    dict set touched [$net getName] 1
 }
 
 # Where each new gate goes: the mean of its loads in the release, and of the
@@ -188,12 +188,13 @@ proc tie_net {value point} {
     global db block touched ties
     set master [$db findMaster [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
     set name "eco_tie_[incr ties]"
+    set output [expr {$value ? "L_HI" : "L_LO"}]
     set inst [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
-    [$inst findITerm [expr {$value ? "L_HI" : "L_LO"}]] connect $net
+    set net [odb::dbNet_create $block ${name}_$output]
+    [$inst findITerm $output] connect $net
     $inst setLocation {*}$point
     $inst setPlacementStatus PLACED
-    dict set touched $name 1
+    dict set touched [$net getName] 1
     return $net
 }
 
