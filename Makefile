@@ -293,7 +293,7 @@ ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
 ECO_BENCH_PATCH ?= eco/tb.patch
 ECO_BENCH_DIR = $(BUILD)/eco_bench
 
-.PHONY: eco-synth functional-eco eco-gds eco-views eco-checks eco-bench
+.PHONY: eco-synth functional-eco eco-gds eco-views eco-checks eco-bench eco-xcheck
 
 eco-synth: $(ECO_SYNTH_DIR)/pfb.v
 
@@ -344,7 +344,13 @@ $(FUNCTIONAL_ECO_DIR)/design.json: design.json $(ECO_RTL_DIR)/rtl/pfb.sv $(ECO_B
 	python3 scripts/eco_design.py design.json --rtl $(ECO_RTL_DIR) --bench $(ECO_BENCH_DIR) -o $@
 
 # The project's own checks on the ECO's layout and RTL
-eco-checks: eco-views eco-bench
+# The units proved alone are ones that the patch leaves as released.
+eco-checks: eco-views eco-bench eco-xcheck
 	$(ECO_MAKE) check-final check-density scan-shift SCAN_SHIFT_DIR=$(FUNCTIONAL_ECO_DIR)/scan_shift
-	$(MAKE) xcheck RTL_FILES="$(ECO_RTL_FILES)" XCHECK_DIR=$(FUNCTIONAL_ECO_DIR)/xcheck
+	$(ECO_MAKE) $(foreach unit,$(EQUIVALENCE_UNITS),equivalence-final-$(unit)) UNIT_EQ_DIR=$(FUNCTIONAL_ECO_DIR)/equivalence_units
+
+eco-xcheck: RTL_FILES = $(ECO_RTL_FILES)
+eco-xcheck: XCHECK_DIR = $(FUNCTIONAL_ECO_DIR)/xcheck
+eco-xcheck: $(ECO_RTL_DIR)/rtl/pfb.sv tb/xcheck_tb.sv
+	$(call xcheck,$(KIT_MODELS))
 endif

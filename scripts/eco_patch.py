@@ -391,6 +391,8 @@ def main():
             if not any(item[:2] == (name, pin) for item in changed):
                 changed.append((name, pin, patched.instances[name][1][pin]))
     changed.sort()
+    if not changed:
+        sys.exit("eco_patch: no state cell of the layout changes its inputs; the patch has no effect")
     removed = sorted(name for name in layout.anchors if name not in patched.instances
                      and layout.instances[name][0] not in ("sg13g2_dllrq_1",))
     if removed:
