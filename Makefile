@@ -292,6 +292,7 @@ ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
 ECO_BENCH_PATCH ?= eco/tb.patch
 ECO_BENCH_DIR = $(BUILD)/eco_bench
+ECO_BENCH_RUNS = "+case=bist_pulse +seed=9"
 
 .PHONY: eco-synth functional-eco eco-gds eco-views eco-checks eco-bench eco-xcheck
 
@@ -333,15 +334,16 @@ eco-views: $(FUNCTIONAL_ECO_DIR)/pfb.odb
 # Patched bench and the design description of the ECO's sign-off
 eco-bench: $(FUNCTIONAL_ECO_DIR)/design.json
 
-$(ECO_BENCH_DIR)/tb/pfb_tb.sv: tb/pfb_tb.sv $(ECO_BENCH_PATCH)
+# The bench patch reaches the testbench, its cases and their generator.
+$(ECO_BENCH_DIR)/tb/pfb_tb.sv: $(wildcard tb/* tests/cases/* model/*.py) $(ECO_BENCH_PATCH)
 	rm -rf $(ECO_BENCH_DIR)
 	mkdir -p $(ECO_BENCH_DIR)
-	cp -r tb $(ECO_BENCH_DIR)/tb
+	cp -r tb tests model $(ECO_BENCH_DIR)/
 	patch -d $(ECO_BENCH_DIR) -p1 --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
 
 $(FUNCTIONAL_ECO_DIR)/design.json: design.json $(ECO_RTL_DIR)/rtl/pfb.sv $(ECO_BENCH_DIR)/tb/pfb_tb.sv scripts/eco_design.py
 	mkdir -p $(FUNCTIONAL_ECO_DIR)
-	python3 scripts/eco_design.py design.json --rtl $(ECO_RTL_DIR) --bench $(ECO_BENCH_DIR) -o $@
+	python3 scripts/eco_design.py design.json --rtl $(ECO_RTL_DIR) --bench $(ECO_BENCH_DIR) --runs $(ECO_BENCH_RUNS) -o $@
 
 # The project's own checks on the ECO's layout and RTL
 # The units proved alone are ones that the patch leaves as released.

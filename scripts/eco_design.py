@@ -10,7 +10,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("design", help="design description of the release")
     parser.add_argument("--rtl", required=True, help="folder that holds the patched copy of rtl/")
-    parser.add_argument("--bench", required=True, help="folder that holds the patched copy of tb/")
+    parser.add_argument("--bench", required=True, help="folder that holds the patched copies of tb/ and tests/")
+    parser.add_argument("--runs", nargs="*", default=[], help="plusargs of bench runs that the patch adds")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -24,8 +25,13 @@ def main():
         return target
 
     design["files"] = [moved(path, args.rtl) if path.startswith("rtl/") else path for path in design["files"]]
-    design["bench"]["files"] = [moved(path, args.bench) if path.startswith("tb/") else path
-                                for path in design["bench"]["files"]]
+    bench = design["bench"]
+    bench["files"] = [moved(path, args.bench) if path.startswith("tb/") else path for path in bench["files"]]
+    bench["data"] = [os.path.join(args.bench, path) for path in bench["data"]]
+    for path in bench["data"]:
+        if not os.path.isdir(path):
+            raise SystemExit(f"eco_design: {path} is missing")
+    bench["plusargs"] = bench["plusargs"] + args.runs
     with open(args.output, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
