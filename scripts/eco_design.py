@@ -31,7 +31,10 @@ def main():
     for path in bench["data"]:
         if not os.path.isdir(path):
             raise SystemExit(f"eco_design: {path} is missing")
-    bench["plusargs"] = bench["plusargs"] + args.runs
+    cases = [path for path in bench["data"] if path.endswith("tests/cases")]
+    if len(cases) != 1:
+        raise SystemExit("eco_design: the bench data holds no single tests/cases folder")
+    bench["plusargs"] = [f"{run} +cases={cases[0]}" for run in bench["plusargs"] + args.runs]
     with open(args.output, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
