@@ -89,6 +89,10 @@ export ECO_SETUP_MARGIN = 0.05
 export ECO_ELECTRICAL_MARGIN = 10
 
 # Fill and stream
+# Metal fill keeps away from the clock nets and from the nets of setup paths
+# with less slack than this (ns) at the slow corner. Grounded fill cost the
+# worst path 0.36 ns, so nets above the threshold keep a margin after fill.
+export FILL_KEEPOUT_SLACK = 0.5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
 export KLAYOUT_TECH = $(PLATFORM_DIR)/sg13g2.lyt
