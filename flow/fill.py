@@ -56,6 +56,19 @@ EDGE_MARGIN = 1.0
 MACROS = ("RM_IHPSG13_1P_",)
 BOUNDARY = (189, 0)
 
+# Protected wires
+# The clock nets and the nets of setup-critical paths (flow/fill_keepout.tcl)
+# keep fill further away. Fill at the drawn spacing, timed as grounded metal,
+# cost the worst setup path 0.36 ns at the slow corner. A spacing of 2 um on
+# every wire's own layer took that to 0.11 ns, and the rest came from fill
+# on the layers above and below the wire. Fill therefore stays PROTECT_SPACE
+# from a protected wire on its own layer, and PROTECT_MARGIN beyond its
+# footprint on the routing layers next to it, about twice the oxide between
+# two metal layers, so that the fringe of the wire's field ends inside it.
+PROTECT_SPACE = 2.0
+PROTECT_MARGIN = 1.0
+ROUTING = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
 # Density windows of the kit's deck
 WINDOW = 800.0
 WINDOW_STEP = 400.0
@@ -74,6 +87,25 @@ def die_outline(def_file, dbu):
     if len(points) == 2:
         return db.Polygon(db.Box(points[0], points[1]))
     return db.Polygon(points)
+
+
+def protected_wires(files, dbu):
+    """Wire rectangles of the nets that fill keeps away from, by layer, from the keep-out files of the final step."""
+    wires = {name: db.Region() for name in ROUTING}
+    for name in files:
+        with open(name) as stream:
+            for line in stream:
+                words = line.split()
+                if not words or words[0] in ("#", "net"):
+                    continue
+                if words[0] == "units":
+                    scale = 1.0 / (int(words[1]) * dbu)
+                    continue
+                box = db.Box(*(round(int(word) * scale) for word in words[1:5]))
+                wires[words[0]].insert(box)
+    for region in wires.values():
+        region.merge()
+    return wires
 
 
 def drawn(layout, top, layer):
@@ -180,6 +212,7 @@ def thin_dense_windows(fill, drawn_shapes, die, spec, um):
 
 def main():
     gds_in, def_file, gds_out = sys.argv[1:4]
+    keepout_files = sys.argv[4:]
     start = time.time()
     layout = db.Layout()
     layout.read(gds_in)
@@ -198,6 +231,13 @@ def main():
     # densities
     top.shapes(layout.layer(*BOUNDARY)).insert(outline)
 
+    wires = protected_wires(keepout_files, layout.dbu)
+    if keepout_files:
+        print(
+            "fill: protected wires "
+            + ", ".join(f"{name} {region.area() / um**2:.0f} um2" for name, region in wires.items())
+        )
+
     frame = die.bbox()
     for spec in LAYERS:
         begin = time.time()
@@ -214,6 +254,12 @@ def main():
             keep += cells.sized(round(spec["cells"] * um))
         if "macros" in spec:
             keep += macros.sized(round(spec["macros"] * um))
+        if spec["name"] in ROUTING:
+            level = ROUTING.index(spec["name"])
+            keep += wires[spec["name"]].sized(round(PROTECT_SPACE * um))
+            for other in ROUTING[max(0, level - 1) : level + 2]:
+                if other != spec["name"]:
+                    keep += wires[other].sized(round(PROTECT_MARGIN * um))
 
         margin = max(EDGE_MARGIN, spec["space"], spec.get("cells", 0.0))
         inside = die.sized(-round(margin * um))
