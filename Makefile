@@ -27,7 +27,7 @@ FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_r
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
 	flow/post_tree.tcl flow/clock_latency.tcl
 
-.PHONY: all synth floorplan place cts route eco final gds views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
+.PHONY: all synth floorplan place cts route eco final gds fill-timing views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -91,16 +91,58 @@ $(FINAL_DIR)/pfb.odb: $(ECO_DIR)/pfb.odb $(FINAL_SCRIPTS) $(SDC_FILE) flow/confi
 power-sources: $(FINAL_DIR)/pfb.odb scripts/feed_points.py
 	python3 scripts/feed_points.py $(FINAL_DIR)/pfb.def -o signoff/pfb_power.toml
 
+# Wires that the metal fill keeps away from: clock nets, and the nets of
+# setup paths under FILL_KEEPOUT_SLACK at the slow corner, in each mode
+FILL_KEEPOUT = $(FINAL_DIR)/fill_keepout_func.txt $(FINAL_DIR)/fill_keepout_shift.txt
+
+$(FINAL_DIR)/fill_keepout_%.txt: $(FINAL_DIR)/pfb.odb flow/fill_keepout.tcl flow/constraints.tcl flow/via_resistance.tcl \
+		flow/post_tree.tcl $(SDC_FILE) flow/config.mk
+	$(call layout,flow/fill_keepout.tcl,$(FINAL_DIR)/fill_keepout_$*.log)
+	grep '^fill_keepout:' $(FINAL_DIR)/fill_keepout_$*.log
+
+$(FINAL_DIR)/fill_keepout_%.txt: export SIGNOFF_MODE = $*
+
 # Layout stream with the kit's cells and SRAMs, then Activ and metal fill
 gds: $(FINAL_DIR)/pfb.gds
 
-$(FINAL_DIR)/pfb.gds: $(FINAL_DIR)/pfb.odb flow/gds.py flow/fill.py
+$(FINAL_DIR)/pfb.gds: $(FINAL_DIR)/pfb.odb $(FILL_KEEPOUT) flow/gds.py flow/fill.py
 	$(PYTHON_EXE) flow/gds.py $(FINAL_DIR)/pfb.def $(FINAL_DIR)/pfb_stream.gds > $(FINAL_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	tail -3 $(FINAL_DIR)/gds.log
-	$(PYTHON_EXE) flow/fill.py $(FINAL_DIR)/pfb_stream.gds $(FINAL_DIR)/pfb.def $@ > $(FINAL_DIR)/fill.log 2>&1 \
+	$(PYTHON_EXE) flow/fill.py $(FINAL_DIR)/pfb_stream.gds $(FINAL_DIR)/pfb.def $@ $(FILL_KEEPOUT) > $(FINAL_DIR)/fill.log 2>&1 \
 		|| { tail -20 $(FINAL_DIR)/fill.log; exit 1; }
 	cat $(FINAL_DIR)/fill.log
+
+# Timing of the filled layout against the unfilled one, the fill taken as
+# grounded metal, in each mode at both corners
+FILL_TIMING_OUT ?= $(BUILD)/fill_timing
+FILL_TIMING_SESSIONS = func_slow func_fast shift_slow shift_fast
+
+fill-timing: $(foreach session,$(FILL_TIMING_SESSIONS),$(FILL_TIMING_OUT)/plain/$(session).rpt \
+		$(FILL_TIMING_OUT)/filled/$(session).rpt) scripts/fill_timing_table.py
+	python3 scripts/fill_timing_table.py $(FILL_TIMING_OUT)/plain $(FILL_TIMING_OUT)/filled | tee $(FILL_TIMING_OUT)/table.txt
+
+$(FILL_TIMING_OUT)/pfb_fill.def: $(FINAL_DIR)/pfb.gds scripts/fill_def.py
+	mkdir -p $(FILL_TIMING_OUT)
+	$(PYTHON_EXE) scripts/fill_def.py $(FINAL_DIR)/pfb.gds $(FINAL_DIR)/pfb.def $@ > $(FILL_TIMING_OUT)/fill_def.log 2>&1 \
+		|| { tail -20 $(FILL_TIMING_OUT)/fill_def.log; exit 1; }
+
+FILL_TIMING_SCRIPTS = flow/fill_timing.tcl flow/constraints.tcl flow/via_resistance.tcl flow/post_tree.tcl \
+	flow/clock_latency.tcl flow/timing_report.tcl flow/register_skew.tcl $(SDC_FILE)
+
+$(FILL_TIMING_OUT)/plain/%.rpt: $(FINAL_DIR)/pfb.odb $(FILL_TIMING_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/fill_timing.tcl,$(@D)/$*.log)
+
+$(FILL_TIMING_OUT)/filled/%.rpt: $(FILL_TIMING_OUT)/pfb_fill.def $(FILL_TIMING_SCRIPTS)
+	mkdir -p $(@D)
+	$(call layout,flow/fill_timing.tcl,$(@D)/$*.log)
+
+$(FILL_TIMING_OUT)/plain/%.rpt: export FILL_TIMING_DEF = $(FINAL_DIR)/pfb.def
+$(FILL_TIMING_OUT)/filled/%.rpt: export FILL_TIMING_DEF = $(FILL_TIMING_OUT)/pfb_fill.def
+$(FILL_TIMING_OUT)/%.rpt: export FILL_TIMING_DIR = $(@D)
+$(FILL_TIMING_OUT)/%.rpt: export SIGNOFF_MODE = $(firstword $(subst _, ,$(notdir $*)))
+$(FILL_TIMING_OUT)/%.rpt: export FILL_TIMING_CORNER = $(lastword $(subst _, ,$(notdir $*)))
 
 # Hand-off views of the final layout and their checks
 export VIEWS_DIR = $(BUILD)/views
@@ -229,7 +271,7 @@ ci:
 	$(MAKE) xcheck
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR) $(FILL_TIMING_OUT)
 
 # Density of the filled layout over the L, globally and per window
 check-density: $(FINAL_DIR)/pfb.gds scripts/check_density.py
