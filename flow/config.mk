@@ -90,8 +90,9 @@ export ECO_ELECTRICAL_MARGIN = 10
 
 # Fill and stream
 # Metal fill keeps away from the clock nets and from the nets of setup paths
-# with less slack than this (ns) at the slow corner. Grounded fill cost the
-# worst path 0.36 ns, so nets above the threshold keep a margin after fill.
+# with less slack than this (ns) at the slow corner. Paths above it keep
+# their fill, which cost those under 1 ns up to 0.48 ns on the release
+# layout, so the threshold holds only while make fill-timing shows it.
 export FILL_KEEPOUT_SLACK = 0.5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export LAYER_MAP = $(PLATFORM_DIR)/sg13g2.map
