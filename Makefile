@@ -120,7 +120,9 @@ FILL_TIMING_SESSIONS = func_slow func_fast shift_slow shift_fast
 
 fill-timing: $(foreach session,$(FILL_TIMING_SESSIONS),$(FILL_TIMING_OUT)/plain/$(session).rpt \
 		$(FILL_TIMING_OUT)/filled/$(session).rpt) scripts/fill_timing_table.py
-	python3 scripts/fill_timing_table.py $(FILL_TIMING_OUT)/plain $(FILL_TIMING_OUT)/filled | tee $(FILL_TIMING_OUT)/table.txt
+	python3 scripts/fill_timing_table.py $(FILL_TIMING_OUT)/plain $(FILL_TIMING_OUT)/filled > $(FILL_TIMING_OUT)/table.txt \
+		|| { cat $(FILL_TIMING_OUT)/table.txt; exit 1; }
+	cat $(FILL_TIMING_OUT)/table.txt
 
 $(FILL_TIMING_OUT)/pfb_fill.def: $(FINAL_DIR)/pfb.gds scripts/fill_def.py
 	mkdir -p $(FILL_TIMING_OUT)
@@ -253,7 +255,7 @@ doc/pfb_layout.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-signoff: views check-final check-density scan-shift xcheck equivalence-units
+signoff: views check-final check-density fill-timing scan-shift xcheck equivalence-units
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Release bars on the build that make signoff left: nothing may stand open

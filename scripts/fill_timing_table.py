@@ -36,6 +36,7 @@ def main():
     args = parser.parse_args()
 
     print(f"{'session':<11} {'figure':<22} {'without':>8} {'with':>8} {'change':>8}  worst path with fill")
+    negative = []
     for session in SESSIONS:
         without = summary(args.without / f"{session}.rpt")
         with_fill = summary(args.with_fill / f"{session}.rpt")
@@ -44,6 +45,13 @@ def main():
         for figure, (value, path) in without.items():
             filled, filled_path = with_fill[figure]
             print(f"{session:<11} {figure:<22} {value:8.3f} {filled:8.3f} {filled - value:+8.3f}  {filled_path}")
+            if figure in ("setup", "hold") and filled < 0:
+                negative.append(f"{session} {figure} {filled:.3f}")
+
+    # With the fill as grounded metal, no setup or hold slack may be negative
+    if negative:
+        print("fill_timing_table: negative slack with fill: " + ", ".join(negative))
+        return 1
     return 0
 
 
