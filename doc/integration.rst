@@ -286,6 +286,16 @@ prBoundary, so that the kit's density deck measures the block's own area.
 Fill keeps at least 3 um from the die edge, so nothing but the pins comes
 within spacing of the notch. TopMetal2 carries nothing.
 
+Metal fill also keeps off the clock nets and every net on a path with less
+than 0.5 ns of setup slack at the slow corner: 2 um from such a wire on its
+own layer, and the wire's footprint grown by 1 um on the layers above and
+below. The lists come from the final timing (``fill_keepout_func.txt`` and
+``fill_keepout_shift.txt`` beside the final database). Taken as grounded
+metal, the fill then costs 5 ps of setup and no hold (run 015), where the
+same fill without the keep-outs cost 0.306 ns. Any fill or wiring that the
+chip level adds over the block must keep the same distances from those
+nets, or be timed with the block's parasitics.
+
 The kit's density rules are not run at the block level. They are rules of
 the whole chip: TopMetal2's global minimum of 25% falls on a layer that the
 specification gives to the top level, where the block draws nothing, and the
@@ -328,6 +338,10 @@ netlist with the RTL                    points (the C/N0 estimator's cross produ
                                         against its RTL behind restated border lines
                                         (run 014); the final netlist is proved equal to
                                         the synthesized one in full
+the metal fill in timing                sign-off extracts the unfilled DEF; the flow's
+                                        extraction of the filled layout, the fill taken as
+                                        grounded metal, costs 5 ps of setup (run 015);
+                                        floating fill is not modelled
 power                                   glitches left out
 the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``
