@@ -1,6 +1,6 @@
-=================================================
+==================================================
 Run 014: the C/N0 estimator proved against its RTL
-=================================================
+==================================================
 
 Sign-off's RTL equivalence check compares the final netlist with the RTL at
 64,830 points and, on the release layout (run 012), left 34 of them

@@ -7,10 +7,12 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012 and 013 are sign-off's, run 009 reads the
-hand-off views in OpenSTA. The DRC count of runs 010, 012 and 013 is the
+flow's own; runs 006, 008, 012, 013, 016 and 017 are sign-off's, run 009
+reads the hand-off views in OpenSTA, and run 015 is the flow's extraction
+of the filled layout, the fill taken as grounded metal. The DRC count of runs 010, 012 and 013 is the
 kit's density items, all of them windows over the notch or TopMetal2 (see
-run 010); the main rules are clean. Area is that of the synthesized cells
+run 010); the main rules are clean. From run 016 the kit's density deck is
+left to the chip level. Area is that of the synthesized cells
 up to run 011 and of the placed cells from run 012.
 
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
@@ -29,4 +31,8 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 011   2026-12-21  a977462   own checks         n/a       n/a       n/a      n/a       n/a    n/a         011_own_checks.rst
 012   2026-12-21  220929d   SIGNOFF OPEN       +0.102    0         +0.063   0         20     2,273,639   012_closing_run.rst
 013   2026-12-21  220929d   release FAIL       +0.102    0         +0.063   0         20     2,273,639   013_release.rst
+014   2026-12-21  220929d   unit equivalence   n/a       n/a       n/a      n/a       n/a    n/a         014_unit_equivalence.rst
+015   2026-12-22  220929d   fill in timing     +0.047    0         +0.072   n/a       n/a    n/a         015_fill_timing.rst
+016   2026-12-22  7daefef   SIGNOFF PASS       +0.102    0         +0.063   0         0      2,273,639   016_release_1_1.rst
+017   2026-12-22  7daefef   release PASS       +0.102    0         +0.063   0         0      2,273,639   017_release_1_1_bars.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
