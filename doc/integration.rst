@@ -198,7 +198,11 @@ result       ``res_ready``, ``res_valid``,   clk      3.4 ns  3.4 ns  ``u_result
 register     ``reg_req``, ``reg_we``,        cfg_clk  9.0 ns  9.0 ns  ``u_regfile.req_q``, the register
              ``reg_addr``, ``reg_wdata``,                             set and its clock gates,
              ``reg_ack``, ``reg_rdata``                               ``u_regfile.reg_ack``, ``reg_rdata``
-BIST         ``bist_*``                      clk      3.4 ns  3.4 ns  ``bist_*_q``, ``bist_dout``
+BIST         ``bist_*``                      clk      3.4 ns  3.4 ns  ``bist_*_q``, ``bist_dout``;
+                                                                      ``bist_en`` also reaches the three
+                                                                      hold flops and, in release 1.2, the
+                                                                      ``meas_ready``, ``aid_ready`` and
+                                                                      ``res_valid`` flops
 test         ``test_mode``, ``scan_en``,     clk      3.4 ns  3.4 ns  first and last flops of each chain
              ``scan_in``, ``scan_out``                                (``scan_out[7]`` on ``cfg_clk``)
 ===========  ==============================  =======  ======  ======  =====================================
@@ -249,7 +253,10 @@ port                 use
 A request presented at clock edge n reaches the macro at edge n+2, and read
 data appears on ``bist_dout`` after edge n+5 and holds until the next read.
 A request may be presented every cycle. The interface specification gives
-the entry and exit of BIST mode.
+the entry and exit of BIST mode. Release 1.1 requires BIST sessions of at
+least four cycles. Release 1.2 serves a ``bist_en`` pulse of any length,
+one cycle included: its ready and valid flops take ``bist_en`` straight from
+the port, so they fall at the first edge that samples it high.
 
 Supplies and IR drop
 ====================
