@@ -31,10 +31,18 @@ def main():
     for path in bench["data"]:
         if not os.path.isdir(path):
             raise SystemExit(f"eco_design: {path} is missing")
+    # The added runs read their cases from the patched folder. The release's
+    # runs keep their plusargs, which the power check names as its workload,
+    # and read the release's cases, which the patched generator leaves as
+    # they are.
     cases = [path for path in bench["data"] if path.endswith("tests/cases")]
     if len(cases) != 1:
         raise SystemExit("eco_design: the bench data holds no single tests/cases folder")
-    bench["plusargs"] = [f"{run} +cases={cases[0]}" for run in bench["plusargs"] + args.runs]
+    for run in bench["plusargs"]:
+        name = run.split("+case=")[1].split()[0]
+        if open(os.path.join(cases[0], name + ".hex")).read() != open(os.path.join("tests/cases", name + ".hex")).read():
+            raise SystemExit(f"eco_design: the patched case {name} differs from the release's")
+    bench["plusargs"] = bench["plusargs"] + [f"{run} +cases={cases[0]}" for run in args.runs]
     with open(args.output, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
