@@ -8,9 +8,14 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Figures come from run 012, ``make signoff`` on a clean
-checkout of commit 220929d (release 1.0), unless a row names another run.
-Run 009 gives the commands behind the views and their checks.
+ports and registers). Release 1.2 (commit c03b906, run 018) is the one to
+integrate: release 1.1's layout with four cells of a functional ECO on the
+BIST entry, and the same outline, pins, placement, clock tree and views
+apart from those cells and their nets. Figures come from run 012, ``make
+signoff`` on a clean checkout of commit 220929d, whose routed layout
+releases 1.1 and 1.2 keep (the final DEF of release 1.1 is byte for byte
+the same), unless a row names another run. Run 009 gives the commands
+behind the views and their checks.
 
 Outline and pins
 ================
@@ -65,9 +70,10 @@ gives the router's lines and the experiment behind this.
 Hand-off views
 ==============
 
-``make views`` builds every view of the final layout into ``build/views``
-(another folder with ``BUILD=``), reads each one back with the tool that
-will consume it and fails on any warning. ``make gds`` builds the GDS alone.
+``make views`` builds every view of release 1.1's final layout into
+``build/views``, and ``make eco-views`` those of release 1.2 into
+``build/functional_eco/views`` (another folder with ``BUILD=``), reads each
+one back with the tool that will consume it and fails on any warning. ``make gds`` builds the GDS alone.
 
 =====================  =======================  ========  ================================================
 view                   file                     read by   assumes

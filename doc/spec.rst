@@ -521,13 +521,16 @@ low for one cycle on each side of a change of ``A_BIST_EN``.
 The intake, the sequencer and the result port each take the hold from a flop
 of their own, set at the first edge that samples ``bist_en`` high and cleared
 four cycles after ``bist_en_q`` falls. The hold therefore acts from the next
-edge, so the ``meas_ready``, ``aid_ready`` and ``res_valid`` flops also take
-``bist_en`` straight from the port and are cleared at that first edge. Without
-that, a record or a result beat could be taken at the next edge and then be
-lost, which a one-cycle pulse shows because ``bist_en`` is already low there.
-The port-to-flop path crosses the die from the left edge and must meet the
-3.4 ns input budget like the path to the hold flops. Every session length, one cycle included, then gives the edges
-that the interface specification states.
+edge. In release 1.1 the ``meas_ready``, ``aid_ready`` and ``res_valid``
+flops are cleared only by the hold, so a record or a result beat can be
+taken at that next edge and then be lost, which a one-cycle pulse shows
+because ``bist_en`` is already low there. Release 1.1 therefore asks for
+sessions of four cycles or more. Release 1.2 (``eco/rtl.patch``) has these
+three flops take ``bist_en`` straight from the port as well, so they are
+cleared at the first edge, and every session length, one cycle included,
+gives the edges that the interface specification states. The port-to-flop
+path crosses the die from the left edge and meets the 3.4 ns input budget
+like the path to the hold flops, which the ECO's sign-off times (run 018).
 
 Floorplan
 =========

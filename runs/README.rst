@@ -7,13 +7,14 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013, 016 and 017 are sign-off's, run 009
-reads the hand-off views in OpenSTA, and run 015 is the flow's extraction
-of the filled layout, the fill taken as grounded metal. The DRC count of runs 010, 012 and 013 is the
-kit's density items, all of them windows over the notch or TopMetal2 (see
-run 010); the main rules are clean. From run 016 the kit's density deck is
-left to the chip level. Area is that of the synthesized cells
-up to run 011 and of the placed cells from run 012.
+flow's own; runs 006, 008, 012, 013 and 016 to 019 are sign-off's (the ECO's
+configuration in 018 and 019), run 009 reads the hand-off views in OpenSTA,
+and run 015 is the flow's extraction of the filled layout, the fill taken as
+grounded metal. The DRC count of runs 010, 012 and 013 is the kit's density
+items, all of them windows over the notch or TopMetal2 (see run 010); the
+main rules are clean. From run 016 the kit's density deck is left to the chip
+level. Area is that of the synthesized cells up to run 011 and of the placed
+cells from run 012.
 
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
 run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     overflow  DRC    area (um2)  record
@@ -35,4 +36,6 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 015   2026-12-22  220929d   fill in timing     +0.047    0         +0.072   n/a       n/a    n/a         015_fill_timing.rst
 016   2026-12-22  7daefef   SIGNOFF PASS       +0.102    0         +0.063   0         0      2,273,639   016_release_1_1.rst
 017   2026-12-22  7daefef   release PASS       +0.102    0         +0.063   0         0      2,273,639   017_release_1_1_bars.rst
+018   2026-12-22  c03b906   ECO SIGNOFF PASS   +0.091    0         +0.063   0         0      2,273,685   018_release_1_2.rst
+019   2026-12-22  c03b906   ECO release PASS   +0.091    0         +0.063   0         0      2,273,685   019_release_1_2_bars.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
