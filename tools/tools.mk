@@ -31,11 +31,3 @@ python3 tools/equivalence_job.py $(PLACE_DIR)/pfb.v $(EQ_DIR)
 cd $$(realpath $(EQ_DIR)) && $(EQUIVALENCE) --config job.yaml > run.log 2>&1 || { tail -20 run.log; exit 1; }
 grep -E 'Verdict' $(EQ_DIR)/run.log
 endef
-
-# Registers whose next state the functional ECO changes
-# $(1) patched netlist, $(2) layout netlist, $(3) folder, $(4) points file
-define eco_points
-rm -rf $(3)
-mkdir -p $(3)
-python3 tools/eco_points.py $(1) $(2) $$(realpath $(3)) $(4)
-endef
