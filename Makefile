@@ -27,7 +27,7 @@ FINAL_SCRIPTS = flow/finish.tcl flow/corners.tcl flow/constraints.tcl flow/via_r
 ECO_SCRIPTS = flow/eco.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
 	flow/post_tree.tcl flow/clock_latency.tcl
 
-.PHONY: all synth floorplan place cts route eco eco-rtl final gds fill-timing views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
+.PHONY: all synth floorplan place cts route eco final gds fill-timing views power-sources equivalence early check check-final image image-routed image-layout signoff release ci clean
 .DELETE_ON_ERROR:
 
 all: place
@@ -78,17 +78,6 @@ $(ECO_DIR)/pfb.odb: $(ROUTE_DIR)/pfb.odb $(ECO_SCRIPTS) $(SDC_FILE) flow/config.
 	mkdir -p $(ECO_DIR)
 	$(call layout,flow/eco.tcl,$(ECO_DIR)/eco.log)
 	cat $(ECO_DIR)/slack.rpt
-
-# Release 1.2 RTL: a copy of the frozen RTL with the functional ECO applied
-ECO_RTL_DIR = $(BUILD)/eco_rtl
-
-eco-rtl: $(ECO_RTL_DIR)/rtl/pfb.sv
-
-$(ECO_RTL_DIR)/rtl/pfb.sv: $(RTL_FILES) eco/rtl.patch
-	rm -rf $(ECO_RTL_DIR)
-	mkdir -p $(ECO_RTL_DIR)
-	cp -r rtl $(ECO_RTL_DIR)/rtl
-	patch -d $(ECO_RTL_DIR) -p1 --no-backup-if-mismatch < eco/rtl.patch
 
 # Fill, final database, DEF and netlist
 final: $(FINAL_DIR)/pfb.odb
@@ -266,17 +255,12 @@ doc/pfb_layout.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
-# Both configurations run, the release's first, and either failing fails.
-signoff: views check-final check-density fill-timing scan-shift xcheck equivalence-units eco-checks
-	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); release=$$?; \
-	signoff run signoff/pfb_eco.toml -D build=$(BUILD) $(SIGNOFF_FLAGS); eco=$$?; \
-	test $$release -eq 0 -a $$eco -eq 0
+signoff: views check-final check-density fill-timing scan-shift xcheck equivalence-units
+	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 # Release bars on the build that make signoff left: nothing may stand open
 release:
-	signoff run signoff/pfb.toml -D build=$(BUILD) --release; release=$$?; \
-	signoff run signoff/pfb_eco.toml -D build=$(BUILD) --release; eco=$$?; \
-	test $$release -eq 0 -a $$eco -eq 0
+	signoff run signoff/pfb.toml -D build=$(BUILD) --release
 
 # Every landing
 ci:
@@ -289,7 +273,7 @@ ci:
 	$(MAKE) xcheck
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR) $(FILL_TIMING_OUT) $(ECO_RTL_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR) $(FILL_TIMING_OUT)
 
 # Density of the filled layout over the L, globally and per window
 check-density: $(FINAL_DIR)/pfb.gds scripts/check_density.py
@@ -318,86 +302,3 @@ xcheck: $(RTL_FILES) tb/xcheck_tb.sv
 	$(call xcheck,$(KIT_MODELS))
 
 .PHONY: scan-shift xcheck equivalence-units
-
-# Functional ECO of release 1.2 on the released layout
-# The patched RTL is synthesized by the release's script into a folder of its
-# own. The registers whose next state changes are found by the equivalence
-# tool, the gates that the layout lacks by scripts/eco_patch.py, and
-# flow/functional_eco.tcl puts them into the released database.
-FUNCTIONAL_ECO_DIR = $(BUILD)/functional_eco
-
-# The ECO's layout takes the final stage's place for its DEF, netlists, fill,
-# GDS, views and checks: the release's rules make them, in a make call with
-# FINAL_DIR and VIEWS_DIR pointed at it. That call never remakes the ECO's
-# database, so the ECO's rules below are left out of it, and a new ECO
-# database takes its GDS and views away.
-ifneq ($(FINAL_DIR),$(FUNCTIONAL_ECO_DIR))
-ECO_SYNTH_DIR = $(FUNCTIONAL_ECO_DIR)/synth
-ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_RTL_DIR)/rtl/%,$(RTL_FILES))
-ECO_BENCH_PATCH ?= eco/tb.patch
-ECO_BENCH_DIR = $(BUILD)/eco_bench
-ECO_BENCH_RUNS = "+case=bist_pulse +seed=9"
-
-.PHONY: eco-synth functional-eco eco-gds eco-views eco-checks eco-bench eco-xcheck
-
-eco-synth: $(ECO_SYNTH_DIR)/pfb.v
-
-$(ECO_SYNTH_DIR)/pfb.v: export SYNTH_DIR = $(ECO_SYNTH_DIR)
-$(ECO_SYNTH_DIR)/pfb.v: export RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_SYNTH_DIR)/pfb.v: $(ECO_RTL_DIR)/rtl/pfb.sv $(SDC_FILE) tools/synth.tcl flow/config.mk design.json
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(synthesize)
-	python3 scripts/cell_count.py $@ -o $(ECO_SYNTH_DIR)/units.rpt
-
-$(FUNCTIONAL_ECO_DIR)/points.txt: $(ECO_SYNTH_DIR)/pfb.v $(FINAL_DIR)/pfb.odb tools/eco_points.py
-	$(call eco_points,$(ECO_SYNTH_DIR)/pfb.v,$(FINAL_DIR)/pfb.v,$(FUNCTIONAL_ECO_DIR)/points,$@)
-
-export ECO_PATCH_FILE = $(FUNCTIONAL_ECO_DIR)/patch.txt
-
-$(ECO_PATCH_FILE): $(FUNCTIONAL_ECO_DIR)/points.txt $(ECO_SYNTH_DIR)/pfb.v $(FINAL_DIR)/pfb.odb scripts/eco_patch.py
-	python3 scripts/eco_patch.py --layout $(FINAL_DIR)/pfb.v --patched $(ECO_SYNTH_DIR)/pfb.v \
-		--liberty $(STDCELL_SLOW_LIB) --lef $(SC_LEF) $(SRAM_LEFS) --hold scan_en=0 test_mode=0 \
-		--points $(FUNCTIONAL_ECO_DIR)/points.txt -o $@
-
-functional-eco: $(FUNCTIONAL_ECO_DIR)/pfb.odb
-
-export FUNCTIONAL_ECO_DIR
-$(FUNCTIONAL_ECO_DIR)/pfb.odb: $(ECO_PATCH_FILE) $(FINAL_DIR)/pfb.odb flow/functional_eco.tcl $(FINAL_SCRIPTS) $(SDC_FILE) flow/config.mk
-	rm -rf $(FUNCTIONAL_ECO_DIR)/pfb.gds $(FUNCTIONAL_ECO_DIR)/pfb_stream.gds $(FUNCTIONAL_ECO_DIR)/views
-	$(call layout,flow/functional_eco.tcl,$(FUNCTIONAL_ECO_DIR)/functional_eco.log)
-	cat $(FUNCTIONAL_ECO_DIR)/changes.rpt $(FUNCTIONAL_ECO_DIR)/slack.rpt
-
-ECO_MAKE = $(MAKE) -o $(FUNCTIONAL_ECO_DIR)/pfb.odb FINAL_DIR=$(FUNCTIONAL_ECO_DIR) VIEWS_DIR=$(FUNCTIONAL_ECO_DIR)/views
-
-eco-gds: $(FUNCTIONAL_ECO_DIR)/pfb.odb
-	$(ECO_MAKE) gds
-
-eco-views: $(FUNCTIONAL_ECO_DIR)/pfb.odb
-	$(ECO_MAKE) views
-
-# Patched bench and the design description of the ECO's sign-off
-eco-bench: $(FUNCTIONAL_ECO_DIR)/design.json
-
-# The bench patch reaches the testbench, its cases and their generator.
-$(ECO_BENCH_DIR)/tb/pfb_tb.sv: $(wildcard tb/* tests/cases/* model/*.py) $(ECO_BENCH_PATCH)
-	rm -rf $(ECO_BENCH_DIR)
-	mkdir -p $(ECO_BENCH_DIR)
-	cp -r tb tests model $(ECO_BENCH_DIR)/
-	patch -d $(ECO_BENCH_DIR) -p1 --no-backup-if-mismatch < $(ECO_BENCH_PATCH)
-
-$(FUNCTIONAL_ECO_DIR)/design.json: design.json $(ECO_RTL_DIR)/rtl/pfb.sv $(ECO_BENCH_DIR)/tb/pfb_tb.sv scripts/eco_design.py
-	mkdir -p $(FUNCTIONAL_ECO_DIR)
-	python3 scripts/eco_design.py design.json --rtl $(ECO_RTL_DIR) --bench $(ECO_BENCH_DIR) --runs $(ECO_BENCH_RUNS) -o $@
-
-# The project's own checks on the ECO's layout and RTL
-# The units proved alone are ones that the patch leaves as released.
-eco-checks: eco-views eco-bench eco-xcheck
-	$(ECO_MAKE) check-final check-density scan-shift SCAN_SHIFT_DIR=$(FUNCTIONAL_ECO_DIR)/scan_shift
-	$(ECO_MAKE) fill-timing FILL_TIMING_OUT=$(FUNCTIONAL_ECO_DIR)/fill_timing
-	$(ECO_MAKE) $(foreach unit,$(EQUIVALENCE_UNITS),equivalence-final-$(unit)) UNIT_EQ_DIR=$(FUNCTIONAL_ECO_DIR)/equivalence_units
-
-eco-xcheck: RTL_FILES = $(ECO_RTL_FILES)
-eco-xcheck: XCHECK_DIR = $(FUNCTIONAL_ECO_DIR)/xcheck
-eco-xcheck: $(ECO_RTL_DIR)/rtl/pfb.sv tb/xcheck_tb.sv
-	$(call xcheck,$(KIT_MODELS))
-endif

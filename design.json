@@ -41,7 +41,8 @@
       "+case=config_midepoch +seed=5",
       "+case=bist +seed=6",
       "+case=range_order +seed=7",
-      "+case=saturation +seed=8"
+      "+case=saturation +seed=8",
+      "+case=bist_pulse +seed=9"
     ]
   },
   "spec": "doc/spec.rst",

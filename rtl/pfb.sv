@@ -126,7 +126,10 @@ module pfb
   // The intake, the sequencer and the result port each get a registered copy
   // of the hold, set a cycle ahead from the next state of bist_en_q and
   // bist_trail, because the hold gates deep logic in all three and they lie
-  // far from the BIST registers at the left edge.
+  // far from the BIST registers at the left edge. The holds act only from the
+  // edge after bist_en is first sampled, so meas_ready, aid_ready and
+  // res_valid also take bist_en straight from the port and are low from that
+  // edge. That path crosses the die from the left edge within the input budget.
   logic intake_hold;
   logic sequencer_hold;
   logic result_hold;
@@ -240,6 +243,7 @@ module pfb
     .clk(clk),
     .rst_n(compute_rst_n),
     .hold(intake_hold),
+    .bist_en(bist_en),
     .cfg_landed(cfg_landed),
     .seq_busy(seq_busy),
     .meas_valid(meas_valid),
@@ -696,6 +700,7 @@ module pfb
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .hold(result_hold),
+    .bist_en(bist_en),
     .retire_valid(retire_valid),
     .retire_ready(retire_ready),
     .retire_ctx(retire_ctx),

@@ -13,6 +13,7 @@ module pfb_intake
   input  logic clk,
   input  logic rst_n,
   input  logic hold,
+  input  logic bist_en,
   input  logic cfg_landed,
   input  logic seq_busy,
 
@@ -204,8 +205,8 @@ module pfb_intake
       second_full <= 1'b0;
       aid_full <= 1'b0;
     end else begin
-      meas_ready <= cfg_landed & ~meas_full_next & room;
-      aid_ready <= cfg_landed & ~aid_full_next & ~meas_valid & ~meas_full_next & ~second_full_next & empty & ~seq_busy;
+      meas_ready <= cfg_landed & ~meas_full_next & room & ~bist_en;
+      aid_ready <= cfg_landed & ~aid_full_next & ~meas_valid & ~meas_full_next & ~second_full_next & empty & ~seq_busy & ~bist_en;
       meas_full <= meas_full_next;
       second_full <= second_full_next;
       aid_full <= aid_full_next;

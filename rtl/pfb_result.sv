@@ -15,6 +15,7 @@ module pfb_result
   input  logic rst_n,
   input  logic scan_en,
   input  logic hold,
+  input  logic bist_en,
 
   // retiring slot
   input  logic retire_valid,
@@ -300,6 +301,12 @@ module pfb_result
         res_valid <= 1'b1;
         res_last <= assembly_beat[out_select];
       end else if (res_ready) begin
+        res_valid <= 1'b0;
+      end
+
+      // A beat not yet taken when bist_en is sampled high is withdrawn,
+      // because the hold clears the port at the next edge.
+      if (bist_en) begin
         res_valid <= 1'b0;
       end
     end

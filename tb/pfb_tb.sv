@@ -21,6 +21,11 @@ module pfb_tb;
   localparam logic [11:0] OP_BIST = 12'h00E;
   localparam logic [11:0] OP_BIST_MODE = 12'h00F;
   localparam logic [11:0] OP_MEAS_GAP = 12'h010;
+  localparam logic [11:0] OP_BIST_PULSE = 12'h011;
+  localparam logic [11:0] OP_MEAS_LATE = 12'h012;
+  localparam logic [11:0] OP_AID_LATE = 12'h013;
+  localparam logic [11:0] OP_EXPECT_AIDED = 12'h014;
+  localparam logic [11:0] OP_EXPECT_RESULTS = 12'h015;
 
   localparam int CASE_WORDS = 65536;
 
@@ -53,14 +58,13 @@ module pfb_tb;
   localparam int READY_HOLD_EDGES = 3;
 
   // Edges of bist_en high before the ready outputs and res_valid must be low.
-  // bist_en passes its port register first.
-  localparam int BIST_READY_EDGES = 2;
+  // Only the first edge that samples bist_en high may still take a transfer.
+  localparam int BIST_READY_EDGES = 1;
 
-  // Edges after bist_en falls that must not take a record. The change reaches
-  // the macros two edges after the first edge that samples it, and their
-  // enables stay low at that edge, so they are in functional mode from the
-  // fourth.
-  localparam int BIST_RELEASE_EDGES = 3;
+  // Edges after bist_en falls that must not take a transfer. The logic is
+  // released after a session of any length, and a waiting record is taken
+  // at the seventh edge.
+  localparam int BIST_RELEASE_EDGES = 6;
 
   // A record presented as bist_en falls must be taken within this many cycles
   localparam int BIST_RESUME_LIMIT = 16;
@@ -175,6 +179,7 @@ module pfb_tb;
   int unsigned matched = 0;
   int unsigned discarded = 0;
   int unsigned meas_sent = 0;
+  int unsigned results_taken = 0;
 
   int unsigned ready_percent = 100;
   int unsigned gap_percent = 100;
@@ -206,6 +211,16 @@ module pfb_tb;
 
   // the record after BIST_MODE 0 is presented as bist_en falls
   bit bist_resume = 1'b0;
+
+  // short BIST pulses in mid-traffic
+  bit pulse_pending = 1'b0;
+  logic [127:0] pulse_operand = '0;
+  bit pulse_started = 1'b0;
+  bit meas_after_pulse = 1'b0;
+  bit aid_after_pulse = 1'b0;
+  bit [127:0] late_aided = '0;
+  bit resume_watch = 1'b0;
+  int resume_edges = 0;
 
   // BIST read-back
   logic [63:0] bist_last_read = '0;
@@ -373,12 +388,13 @@ module pfb_tb;
 
   task automatic sample_ports();
     bit meas_transfer;
+    bit aid_transfer;
     bit res_transfer;
-    bit bist_active;
+    bit held;
 
     meas_transfer = meas_valid && meas_ready;
+    aid_transfer = aid_valid && aid_ready;
     res_transfer = res_valid && res_ready;
-    bist_active = bist_en || last_bist_en;
     if (finished)
       return;
 
@@ -421,7 +437,7 @@ module pfb_tb;
       end
 
       // BIST mode
-      if (bist_edges >= BIST_READY_EDGES) begin
+      if (bist_en && bist_edges >= BIST_READY_EDGES) begin
         assert (!meas_ready && !aid_ready)
         else error("ready output high while bist_en is high");
         assert (!res_valid)
@@ -429,8 +445,10 @@ module pfb_tb;
       end
       if (!bist_en && edges_since_bist < BIST_RELEASE_EDGES) begin
         assert (!meas_ready && !aid_ready)
-        else error($sformatf("ready output high at edge %0d after bist_en fell, before the macros are back in functional mode",
+        else error($sformatf("ready output high at edge %0d after bist_en fell, before the logic is released",
                              edges_since_bist));
+        assert (!res_valid)
+        else error($sformatf("res_valid high at edge %0d after bist_en fell", edges_since_bist));
       end
 
       // measurement port
@@ -449,8 +467,8 @@ module pfb_tb;
         else error($sformatf("aid_ready high with %0d measurements queued or in flight", outstanding));
       end
 
-      // result beats held until taken
-      if (last_res_valid && !last_res_ready && rst_n && !bist_active) begin
+      // result beats held until taken, or withdrawn after the first edge that samples bist_en high
+      if (last_res_valid && !last_res_ready && rst_n && !last_bist_en) begin
         assert (res_valid)
         else error("res_valid fell before the beat was taken");
         assert (res_data == last_res_data && res_last == last_res_last)
@@ -459,13 +477,16 @@ module pfb_tb;
 
     end
 
-    // traffic lost by a reset or BIST
-    if (!rst_n || bist_active) begin
+    // The first edge that samples bist_en high may still take a transfer,
+    // which is lost. Until the release no transfer may be taken, and one that
+    // the checks above reject is not counted, as the block drops it.
+    held = last_bist_en || (!bist_en && edges_since_bist < BIST_RELEASE_EDGES);
+    if (!rst_n || last_bist_en) begin
       outstanding = 0;
       beat_pending = 1'b0;
     end
 
-    if (meas_transfer) begin
+    if (meas_transfer && !held) begin
       outstanding++;
       meas_sent++;
       if (window_armed && !window_started) begin
@@ -475,7 +496,7 @@ module pfb_tb;
       end
     end
 
-    if (res_transfer) begin
+    if (res_transfer && !held) begin
       if (!beat_pending) begin
         assert (!res_last)
         else error("res_last high on the first beat of a result");
@@ -485,6 +506,7 @@ module pfb_tb;
         assert (res_last)
         else error("res_last low on the second beat of a result");
         beat_pending = 1'b0;
+        results_taken++;
         if (outstanding > 0)
           outstanding--;
         if (window_started) begin
@@ -494,6 +516,31 @@ module pfb_tb;
         end
         result_arrived(pending_beat0, res_data);
       end
+    end
+
+    // a transfer after the release is served
+    if (meas_transfer)
+      meas_after_pulse = pulse_started && !held;
+    if (aid_transfer)
+      aid_after_pulse = pulse_started && !held;
+    if (pulse_pending && bist_en && !last_bist_en)
+      pulse_started = 1'b1;
+
+    // a record waiting as a pulse ends is taken at the first edge after the release
+    if (resume_watch) begin
+      if (meas_transfer || aid_transfer || (!meas_valid && !aid_valid)) begin
+        resume_watch = 1'b0;
+      end else begin
+        resume_edges++;
+        if (resume_edges > BIST_RELEASE_EDGES) begin
+          error($sformatf("no transfer at edge m+%0d after a BIST pulse, with a record waiting", resume_edges));
+          resume_watch = 1'b0;
+        end
+      end
+    end
+    if (pulse_pending && !bist_en && last_bist_en) begin
+      resume_watch = 1'b1;
+      resume_edges = 1;
     end
 
     last_rst_n = rst_n;
@@ -726,6 +773,57 @@ module pfb_tb;
     end
   endtask
 
+  // Raises bist_en for a few cycles while the commands after this one go
+  // on. The first register access after the pulse reads back a register,
+  // and when asked for, a write of the value it holds is taken by the
+  // cfg_clk edge inside the pulse.
+  task automatic bist_pulse();
+    logic [127:0] operand;
+    logic [31:0] read_data;
+    realtime requested;
+    bit during;
+
+    operand = pulse_operand;
+    during = operand[11];
+    repeat (operand[7:0]) clk_step();
+
+    if (during) begin
+      cfg_step();
+      reg_we = 1'b1;
+      reg_addr = operand[23:12];
+      reg_wdata = operand[63:32];
+      reg_req = 1'b1;
+      requested = $realtime;
+      clk_step();
+      while ($realtime + clk_period_ns < requested + 0.75 * cfg_period_ns)
+        clk_step();
+    end
+
+    bist_en = 1'b1;
+    fork
+      begin
+        repeat (operand[10:8]) clk_step();
+        bist_en = 1'b0;
+        if (operand[24])
+          discarding = 1'b0;
+      end
+      begin
+        if (during)
+          reg_handshake(operand[23:12], ACK_RISE_STEPS, 1'b1, read_data);
+      end
+    join
+
+    cfg_step();
+    reg_we = 1'b0;
+    reg_addr = operand[23:12];
+    reg_wdata = '0;
+    reg_req = 1'b1;
+    reg_handshake(operand[23:12], ACK_RISE_STEPS, 1'b1, read_data);
+    assert (read_data == operand[63:32])
+    else error($sformatf("register %h read %h after a BIST pulse, expected %h", operand[23:12], read_data, operand[63:32]));
+    pulse_pending = 1'b0;
+  endtask
+
   // Waits
 
   task automatic drain(input string reason);
@@ -743,6 +841,7 @@ module pfb_tb;
 
   task automatic end_case();
     wait (!reset_pending);
+    wait (!pulse_pending);
     drain("end of case");
     repeat (END_GUARD) clk_step();
     if (beat_pending)
@@ -811,9 +910,11 @@ module pfb_tb;
     logic [127:0] operand;
     logic [31:0] read_data;
     string path;
+    string folder = "tests/cases";
 
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("cases=%s", folder));
     ready_random = 32'h9E37_79B9 ^ seed;
     gap_random = 32'h85EB_CA6B ^ (seed * 32'd2654435761);
     if (ready_random == 0)
@@ -824,7 +925,7 @@ module pfb_tb;
     foreach (case_words[index])
       case_words[index] = '0;
     $display("case %s, seed %0d, clk period %0.3f ns", case_name, seed, clk_period_ns);
-    path = {"tests/cases/", case_name, ".hex"};
+    path = {folder, "/", case_name, ".hex"};
     handle = $fopen(path, "r");
     if (handle == 0)
       fatal({"cannot open ", path});
@@ -860,8 +961,12 @@ module pfb_tb;
           wait (!reset_pending);
           send_aid(operand[63:0]);
         end
-        OP_REG_WRITE: reg_access(1'b1, operand[43:32], operand[31:0], read_data);
+        OP_REG_WRITE: begin
+          wait (!pulse_pending);
+          reg_access(1'b1, operand[43:32], operand[31:0], read_data);
+        end
         OP_REG_EXPECT: begin
+          wait (!pulse_pending);
           reg_access(1'b0, operand[43:32], '0, read_data);
           assert (read_data == operand[31:0])
           else error($sformatf("register %h read %h, expected %h", operand[43:32], read_data, operand[31:0]));
@@ -875,7 +980,10 @@ module pfb_tb;
           pc++;
         end
         OP_COMPUTE_RESET: compute_reset(operand[31:0]);
-        OP_CFG_RESET: cfg_reset(operand[31:0]);
+        OP_CFG_RESET: begin
+          wait (!pulse_pending);
+          cfg_reset(operand[31:0]);
+        end
         OP_DISCARD: begin
           discarding = operand[0];
           if (discarding)
@@ -889,8 +997,55 @@ module pfb_tb;
             close_window();
         end
         OP_BIST: bist_access(operand[75:0]);
-        OP_BIST_MODE: bist_mode(operand[0], next_timed(pc) inside {OP_MEAS, OP_AID});
+        OP_BIST_MODE: begin
+          wait (!pulse_pending);
+          bist_mode(operand[0], next_timed(pc) inside {OP_MEAS, OP_AID});
+        end
         OP_MEAS_GAP: gap_percent = int'(operand[7:0]);
+        OP_BIST_PULSE: begin
+          wait (!pulse_pending);
+          pulse_pending = 1'b1;
+          pulse_started = 1'b0;
+          late_aided = '0;
+          pulse_operand = operand;
+          fork
+            bist_pulse();
+          join_none
+        end
+
+        // a record offered around a pulse, with its result if it is served
+        OP_MEAS_LATE: begin
+          if (case_words[pc + 1][139:128] != OP_EXPECT || case_words[pc + 2][139:128] != OP_EXPECT_BEAT1)
+            fatal($sformatf("case word %0d: late measurement without its result", pc));
+          send_meas(operand[126:0]);
+          if (meas_after_pulse)
+            pool.push_back('{beat0: case_words[pc + 1][127:0], beat1: case_words[pc + 2][127:0]});
+          pc += 2;
+        end
+        OP_AID_LATE: begin
+          send_aid(operand[63:0]);
+          late_aided[operand[63:57]] = aid_after_pulse;
+        end
+
+        // results with and without the channel's late aiding record
+        OP_EXPECT_AIDED: begin
+          if (case_words[pc + 1][139:128] != OP_EXPECT_BEAT1 || case_words[pc + 2][139:128] != OP_EXPECT ||
+              case_words[pc + 3][139:128] != OP_EXPECT_BEAT1)
+            fatal($sformatf("case word %0d: aided result without its other outcome", pc));
+          if (late_aided[operand[127:121]])
+            pool.push_back('{beat0: operand, beat1: case_words[pc + 1][127:0]});
+          else
+            pool.push_back('{beat0: case_words[pc + 2][127:0], beat1: case_words[pc + 3][127:0]});
+          pc += 3;
+        end
+
+        // the status counter against the results whose second beat was taken
+        OP_EXPECT_RESULTS: begin
+          wait (!pulse_pending);
+          reg_access(1'b0, operand[43:32], '0, read_data);
+          assert (read_data == results_taken)
+          else error($sformatf("register %h read %0d, but %0d results were taken", operand[43:32], read_data, results_taken));
+        end
         default: fatal($sformatf("case word %0d: unknown opcode %h", pc, opcode));
       endcase
       pc++;
