@@ -70,10 +70,8 @@ gives the router's lines and the experiment behind this.
 Hand-off views
 ==============
 
-``make views`` builds every view of release 1.1's final layout into
-``build/views``, and ``make eco-views`` those of release 1.2 into
-``build/functional_eco/views`` (another folder with ``BUILD=``), reads each
-one back with the tool that will consume it and fails on any warning. ``make gds`` builds the GDS alone.
+``make views`` builds every view of the final layout into ``build/views``
+(another folder with ``BUILD=``), reads each one back with the tool that will consume it and fails on any warning. ``make gds`` builds the GDS alone.
 
 =====================  =======================  ========  ================================================
 view                   file                     read by   assumes

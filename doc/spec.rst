@@ -525,7 +525,7 @@ edge. In release 1.1 the ``meas_ready``, ``aid_ready`` and ``res_valid``
 flops are cleared only by the hold, so a record or a result beat can be
 taken at that next edge and then be lost, which a one-cycle pulse shows
 because ``bist_en`` is already low there. Release 1.1 therefore asks for
-sessions of four cycles or more. Release 1.2 (``eco/rtl.patch``) has these
+sessions of four cycles or more. Release 1.2, and the sources since, have these
 three flops take ``bist_en`` straight from the port as well, so they are
 cleared at the first edge, and every session length, one cycle included,
 gives the edges that the interface specification states. The port-to-flop
