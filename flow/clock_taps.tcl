@@ -8,6 +8,7 @@
 source flow/clock_latency.tcl
 set tap_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
 set fanout_limit $::env(CTS_CLUSTER_SIZE)
+set clock_gate_cell sg13g2_slgcp_1
 
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] ok x y
@@ -51,7 +52,12 @@ foreach inst $macros {
     }
 
     # Tree nets from that register to the root, with room for one more load
-    set candidates {}
+    # The walk passes clock gates. Only nets behind the topmost gate, the
+    # stage gate that also drove the macro, and ahead of any gate further
+    # down qualify: the macro must run whenever its stage runs, and stop
+    # with it.
+    set segments [list {}]
+    set gates {}
     set net [$nearest getNet]
     while {1} {
         set driver [driver_of $net]
@@ -68,12 +74,22 @@ foreach inst $macros {
         if {$input eq ""} {
             break
         }
+        if {[[$cell getMaster] getName] eq $clock_gate_cell} {
+            lappend gates [$cell getName]
+            lappend segments {}
+        }
         set net [$input getNet]
         set loads [expr {[llength [$net getITerms]] - ([driver_of $net] ne "" ? 1 : 0)}]
         if {$loads < $fanout_limit} {
-            lappend candidates [list $net [pin_xy $input]]
+            lset segments end [concat [lindex $segments end] [list [list $net [pin_xy $input]]]]
         }
     }
+    set stage_gate [lindex $gates end]
+    set macro_gate [dict get $macro_clock_gates $name]
+    if {![string match "${macro_gate}*" $stage_gate]} {
+        error "clock_taps: $name was clocked behind $macro_gate, its nearest channel register behind $stage_gate"
+    }
+    set candidates [lindex $segments [expr {[llength $gates] > 0 ? [llength $segments] - 2 : 0}]]
 
     # Branch: driver at the tap, local buffer at the macro
     set driver [odb::dbInst_create $block $tap_master "${name}_clock_tap"]

@@ -5,28 +5,59 @@ read_db $::env(PLACE_DIR)/pfb.odb
 source flow/constraints.tcl
 
 set out $::env(CTS_DIR)
+
+proc cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock]} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    expr {$area / $dbu / $dbu}
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # SRAM clock pins
-# The macros' clock pins are taken off clk before the tree and hung on an
-# earlier point of it afterwards, so they lead their channel registers by
-# MACRO_CLOCK_LEAD and the SRAM inputs' long hold needs few delay cells.
+# The macros' clock pins are taken off their stage's clock before the tree
+# and hung on an earlier point of that stage's tree afterwards, so they lead
+# their channel registers by MACRO_CLOCK_LEAD and the SRAM inputs' long hold
+# needs few delay cells.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
         lappend macros $inst
     }
 }
-set clock_net [$block findNet clk]
+set macro_clock_gates [dict create]
 foreach inst $macros {
+    set net [[$inst findITerm A_CLK] getNet]
+    set source ""
+    set gate ""
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set source [[[$iterm getInst] getMaster] getName]
+                set gate [[$iterm getInst] getName]
+            }
+        }
+        if {[$net getName] eq "clk"} {
+            set source clk
+        }
+    }
+    if {![regexp {^(clk|sg13g2_slgcp_1)$} $source]} {
+        error "cts: [$inst getName]/A_CLK is neither on clk nor behind a clock gate"
+    }
     foreach name {A_CLK A_BIST_CLK} {
         set iterm [$inst findITerm $name]
-        if {[$iterm getNet] ne $clock_net} {
-            error "cts: [$inst getName]/$name is not on clk"
+        if {[$iterm getNet] ne $net} {
+            error "cts: [$inst getName]/$name is not on the net of A_CLK"
         }
         $iterm disconnect
     }
+    dict set macro_clock_gates [$inst getName] $gate
 }
 
 # Trees
@@ -47,6 +78,14 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 repair_timing -setup -skip_buffer_removal
+
+# Power recovery
+# Paths with more setup slack than POWER_RECOVERY_MARGIN give it up for
+# smaller cells and fewer buffers. The margin covers what routing and
+# extraction cost a path after the tree, so hold is repaired afterwards.
+set area_before [cell_area]
+repair_timing -recover_power 100 -setup_margin $::env(POWER_RECOVERY_MARGIN)
+puts [format "cts: power recovery, cell area %.0f -> %.0f um2" $area_before [cell_area]]
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
