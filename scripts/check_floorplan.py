@@ -403,6 +403,48 @@ def check_scan(report, design, count, balance, required):
                 f"{len(found)} chains of {min(found) if found else 0} to {max(found) if found else 0} flops")
 
 
+def check_gate_test_enables(report, design):
+    """Every clock gate's test enable comes from scan_en, through buffers or an even number of inverters."""
+    masters = {c[0]: c[1] for c in design.components}
+    driver = {}
+    inputs = defaultdict(dict)
+    gates = []
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                driver[net] = ("PIN", pin.replace("\\", ""))
+                continue
+            master = masters.get(inst, "")
+            if pin in ("X", "Y", "Q", "GCLK"):
+                driver[net] = (inst, pin)
+            else:
+                inputs[inst][pin] = net
+            if master == "sg13g2_slgcp_1" and pin == "SCE":
+                gates.append((inst, net))
+    wrong = []
+    for inst, net in gates:
+        inverted = False
+        for _ in range(64):
+            source, pin = driver.get(net, (None, None))
+            master = masters.get(source, "")
+            if source == "PIN":
+                break
+            if re.search(r"_(buf|inv)_", master):
+                inverted ^= "_inv_" in master
+                net = inputs[source].get("A")
+                continue
+            source = None
+            break
+        if source != "PIN" or pin != "scan_en" or inverted:
+            wrong.append(inst)
+    if not gates:
+        report.item("clock gate test enables", False, "no clock gate found")
+        return
+    report.item("clock gate test enables", not wrong,
+                f"{len(gates) - len(wrong)} of {len(gates)} gates take scan_en" +
+                (f"; not so: {', '.join(wrong[:5])}" + (" and more" if len(wrong) > 5 else "") if wrong else ""))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="placed DEF")
@@ -437,6 +479,7 @@ def main():
     check_pins(report, design)
     check_layers(report, design, setting("MAX_ROUTING_LAYER"))
     check_scan(report, design, chains, 0.10, args.scan)
+    check_gate_test_enables(report, design)
 
     if report.failed:
         print(f"FLOORPLAN CHECK FAIL: {', '.join(report.failed)}")
