@@ -5,7 +5,9 @@
 // accumulated with 48-bit saturation in one cycle and rounded half to even,
 // with 24-bit saturation, in a stage of its own. The last operation of a sum
 // writes its result to the slice or the innovation register five cycles after
-// issue, and to the bank a cycle later.
+// issue, and to the bank a cycle later. Every register group that holds while
+// no operation passes it has a clock gate, opened by the valid, first or last
+// bit of the operation entering it.
 module pfb_lane
   import pfb_pkg::*;
 (
@@ -64,10 +66,9 @@ module pfb_lane
   input  logic [47:0] bank_dout
 );
 
-  // Fields that travel with an operation to its write-back
+  // Fields that travel with the last operation of a sum to its write-back
   typedef struct packed {
     logic       ctx;
-    logic       last;
     logic       wslice;
     logic [4:0] wa;
     logic       wnu;
@@ -75,6 +76,7 @@ module pfb_lane
     logic       lin;
     logic [1:0] wbank;
     logic [2:0] word;
+    logic [4:0] pos;
   } tail_t;
 
   // Issue register (stage I)
@@ -82,20 +84,43 @@ module pfb_lane
   logic issue_ctx;
   lane_op_t issue;
   logic signed [23:0] issue_bcast;
+  logic issue_clk;
+  logic bcast_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= op_valid;
+    end
+  end
+
+  pfb_clock_gate u_issue_gate (
+    .clk(clk),
+    .enable(op_valid),
+    .scan_en(scan_en),
+    .gclk(issue_clk)
+  );
+
+  always_ff @(posedge issue_clk or negedge rst_n) begin
+    if (!rst_n) begin
       issue_ctx <= 1'b0;
       issue <= '0;
     end else begin
-      issue_valid <= op_valid;
       issue_ctx <= op_ctx;
       issue <= op;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The broadcast word is read only by operations that select it
+  pfb_clock_gate u_bcast_gate (
+    .clk(clk),
+    .enable(op_valid & (op.b == B_BCAST)),
+    .scan_en(scan_en),
+    .gclk(bcast_clk)
+  );
+
+  always_ff @(posedge bcast_clk) begin
     issue_bcast <= bcast;
   end
 
@@ -242,8 +267,19 @@ module pfb_lane
     assign invs_pos_read[k] = invs_pos_store;
   end
 
-  // Result read port
-  always_ff @(posedge clk) begin
+  // Result read port. The result port parks its address on the unused word
+  // SLICE_WORDS between reads, and reads the data only in the cycle after it
+  // presents an address.
+  logic rdp_clk;
+
+  pfb_clock_gate u_rdp_gate (
+    .clk(clk),
+    .enable(rdp_addr != 5'(SLICE_WORDS)),
+    .scan_en(scan_en),
+    .gclk(rdp_clk)
+  );
+
+  always_ff @(posedge rdp_clk) begin
     rdp_data <= port_read[rdp_ctx];
   end
 
@@ -258,22 +294,36 @@ module pfb_lane
   logic [2:0] rd2_word;
   logic init_select;
   logic [2:0] init_index;
+  logic read_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rd1_valid <= 1'b0;
+      rd2_valid <= 1'b0;
+    end else begin
+      rd1_valid <= rd_valid;
+      rd2_valid <= rd1_valid;
+    end
+  end
+
+  pfb_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(rd_valid | rd1_valid | rd2_valid),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rd1_init <= 1'b0;
       rd1_word <= '0;
-      rd2_valid <= 1'b0;
       rd2_init <= 1'b0;
       rd2_word <= '0;
       init_select <= 1'b0;
       init_index <= '0;
     end else begin
-      rd1_valid <= rd_valid;
       rd1_init <= rd_init;
       rd1_word <= rd_word;
-      rd2_valid <= rd1_valid;
       rd2_init <= rd1_init;
       rd2_word <= rd1_word;
       if (rd2_valid) begin
@@ -347,83 +397,174 @@ module pfb_lane
   logic signed [23:0] b_q;
   logic signed [23:0] c_q;
   logic neg_q;
+  logic operand_clk;
 
-  always_ff @(posedge clk) begin
+  pfb_clock_gate u_operand_gate (
+    .clk(clk),
+    .enable(issue_valid),
+    .scan_en(scan_en),
+    .gclk(operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     a_q <= operand_a;
     b_q <= operand_b;
-    c_q <= operand_c;
     neg_q <= issue.neg;
   end
 
-  // Stages 1 to 3: C waits for the product
+  // Stages 1 to 3: C waits for the product. Only the first operation of a sum
+  // adds C, so the other operations leave these stages closed.
   logic signed [23:0] c_2;
   logic signed [23:0] c_3;
+  logic addend_clk;
+  logic addend_2_clk;
+  logic addend_3_clk;
 
-  always_ff @(posedge clk) begin
-    c_2 <= c_q;
-    c_3 <= c_2;
-  end
-
-  logic signed [47:0] product;
-
-  pfb_multiplier u_multiplier (
+  pfb_clock_gate u_addend_gate (
     .clk(clk),
-    .a(a_q),
-    .b(b_q),
-    .negate(neg_q),
-    .product(product)
+    .enable(issue_valid & issue.first),
+    .scan_en(scan_en),
+    .gclk(addend_clk)
   );
 
-  // Control pipeline, stages 1 to 4
+  always_ff @(posedge addend_clk) begin
+    c_q <= operand_c;
+  end
+
+  // Control pipeline, stages 1 to 4. A sum ends at its last operation, and
+  // only then are its write-back fields and rounding position needed.
   tail_t issue_tail;
-  logic [4:1] valid_pipe;
-  tail_t [4:1] tail_pipe;
+  logic [3:1] valid_pipe;
   logic [3:1] first_pipe;
-  logic [4:1][4:0] pos_pipe;
+  logic [4:1] end_pipe;
+  tail_t [4:1] tail_pipe;
+  logic issue_end;
+
+  assign issue_end = issue_valid & issue.last;
 
   assign issue_tail = '{
     ctx: issue_ctx,
-    last: issue.last,
     wslice: issue.wslice,
     wa: issue.wa,
     wnu: issue.wnu,
     ws: issue.ws,
     lin: issue.lin,
     wbank: issue.wbank,
-    word: issue.word
+    word: issue.word,
+    pos: round_pos
   };
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_pipe <= '0;
-      tail_pipe <= '0;
       first_pipe <= '0;
-      pos_pipe <= '0;
+      end_pipe <= '0;
     end else begin
-      valid_pipe <= {valid_pipe[3:1], issue_valid};
-      tail_pipe <= {tail_pipe[3:1], issue_tail};
+      valid_pipe <= {valid_pipe[2:1], issue_valid};
       first_pipe <= {first_pipe[2:1], issue.first};
-      pos_pipe <= {pos_pipe[3:1], round_pos};
+      end_pipe <= {end_pipe[3:1], issue_end};
     end
   end
 
-  // Stage 4: saturating accumulate
+  pfb_clock_gate u_addend_2_gate (
+    .clk(clk),
+    .enable(valid_pipe[1] & first_pipe[1]),
+    .scan_en(scan_en),
+    .gclk(addend_2_clk)
+  );
+
+  pfb_clock_gate u_addend_3_gate (
+    .clk(clk),
+    .enable(valid_pipe[2] & first_pipe[2]),
+    .scan_en(scan_en),
+    .gclk(addend_3_clk)
+  );
+
+  always_ff @(posedge addend_2_clk) begin
+    c_2 <= c_q;
+  end
+
+  always_ff @(posedge addend_3_clk) begin
+    c_3 <= c_2;
+  end
+
+  logic [4:1] tail_load;
+
+  assign tail_load = {end_pipe[3:1], issue_end};
+
+  for (genvar k = 1; k <= 4; k++) begin : g_tail
+    logic tail_clk;
+
+    pfb_clock_gate u_gate (
+      .clk(clk),
+      .enable(tail_load[k]),
+      .scan_en(scan_en),
+      .gclk(tail_clk)
+    );
+
+    tail_t tail_in;
+    tail_t tail_q;
+
+    if (k == 1) begin : g_first
+      assign tail_in = issue_tail;
+    end else begin : g_next
+      assign tail_in = tail_pipe[k - 1];
+    end
+
+    always_ff @(posedge tail_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        tail_q <= '0;
+      end else begin
+        tail_q <= tail_in;
+      end
+    end
+
+    assign tail_pipe[k] = tail_q;
+  end
+
+  // Multiplier stages 1 and 2, open while either holds an operation
+  logic signed [47:0] product;
+  logic multiplier_clk;
+
+  pfb_clock_gate u_multiplier_gate (
+    .clk(clk),
+    .enable(valid_pipe[1] | valid_pipe[2]),
+    .scan_en(scan_en),
+    .gclk(multiplier_clk)
+  );
+
+  pfb_multiplier u_multiplier (
+    .clk(multiplier_clk),
+    .a(a_q),
+    .b(b_q),
+    .negate(neg_q),
+    .product(product)
+  );
+
+  // Stage 4: saturating accumulate. The gate replaces the hold multiplexer,
+  // which keeps the loop to the adder and the saturation.
   logic signed [47:0] acc;
   logic [47:0] addend;
   logic [48:0] acc_sum;
   logic [47:0] acc_next;
+  logic acc_clk;
 
   assign addend = first_pipe[3] ? {{3{c_3[23]}}, c_3, 21'd0} : acc;
   assign acc_sum = {addend[47], addend} + {product[47], product};
   assign acc_next = (acc_sum[48] != acc_sum[47]) ? {acc_sum[48], {47{~acc_sum[48]}}} : acc_sum[47:0];
 
-  always_ff @(posedge clk) begin
-    if (valid_pipe[3]) begin
-      acc <= acc_next;
-    end
+  pfb_clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(valid_pipe[3]),
+    .scan_en(scan_en),
+    .gclk(acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc <= acc_next;
   end
 
-  // Stage 5: round half to even at pos_pipe[4] and saturate to 24 bits
+  // Stage 5: round half to even at tail_pipe[4].pos and saturate to 24 bits
   logic signed [47:0] shifted;
   logic [21:0] half_mask;
   logic [21:0] sticky_mask;
@@ -438,12 +579,12 @@ module pfb_lane
 
   always_comb begin
     for (int i = 0; i < 22; i++) begin
-      half_mask[i] = pos_pipe[4] == 5'(i + 1);
-      sticky_mask[i] = pos_pipe[4] > 5'(i + 1);
+      half_mask[i] = tail_pipe[4].pos == 5'(i + 1);
+      sticky_mask[i] = tail_pipe[4].pos > 5'(i + 1);
     end
   end
 
-  assign shifted = acc >>> pos_pipe[4];
+  assign shifted = acc >>> tail_pipe[4].pos;
   assign fits = (&shifted[47:23]) | ~(|shifted[47:23]);
   assign half = |(acc[21:0] & half_mask);
   assign sticky = |(acc[21:0] & sticky_mask);
@@ -455,19 +596,35 @@ module pfb_lane
   assign saturate = (round_up & at_max) ? ~high_ones : ~fits;
   assign rounded = saturate ? {acc[47], {23{~acc[47]}}} : shifted[23:0] + 24'(round_up);
 
+  // Write-back registers, loaded by the last operation of a sum
   logic result_load;
+  logic result_clk;
 
-  assign result_load = valid_pipe[4] & tail_pipe[4].last;
+  assign result_load = end_pipe[4];
 
-  always_ff @(posedge clk) begin
-    if (result_load) begin
-      result_q <= rounded;
-    end
+  pfb_clock_gate u_result_gate (
+    .clk(clk),
+    .enable(result_load),
+    .scan_en(scan_en),
+    .gclk(result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_q <= rounded;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wb_valid <= 1'b0;
+      sat_pulse <= 1'b0;
+    end else begin
+      wb_valid <= result_load;
+      sat_pulse <= result_load & saturate & ~ctx_mask[tail_pipe[4].ctx];
+    end
+  end
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
       wb_ctx <= 1'b0;
       wb_lin <= 1'b0;
       wb_ws <= 1'b0;
@@ -476,9 +633,7 @@ module pfb_lane
       wb_wnu <= 1'b0;
       wb_wbank <= BW_NONE;
       wb_word <= '0;
-      sat_pulse <= 1'b0;
     end else begin
-      wb_valid <= result_load;
       wb_ctx <= tail_pipe[4].ctx;
       wb_lin <= tail_pipe[4].lin;
       wb_ws <= tail_pipe[4].ws;
@@ -487,7 +642,6 @@ module pfb_lane
       wb_wnu <= tail_pipe[4].wnu;
       wb_wbank <= tail_pipe[4].wbank;
       wb_word <= tail_pipe[4].word;
-      sat_pulse <= result_load & saturate & ~ctx_mask[tail_pipe[4].ctx];
     end
   end
 
@@ -495,11 +649,17 @@ module pfb_lane
   logic [23:0] pair_low;
   logic bank_write;
   logic bank_read;
+  logic pair_clk;
 
-  always_ff @(posedge clk) begin
-    if (wb_valid & (wb_wbank == BW_LATCH_LO)) begin
-      pair_low <= result_q;
-    end
+  pfb_clock_gate u_pair_gate (
+    .clk(clk),
+    .enable(wb_valid & (wb_wbank == BW_LATCH_LO)),
+    .scan_en(scan_en),
+    .gclk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    pair_low <= result_q;
   end
 
   assign bank_write = wb_valid & ((wb_wbank == BW_WRITE) | (wb_wbank == BW_WRITE_ZERO_HI)) & ~ctx_mask[wb_ctx];
@@ -528,13 +688,30 @@ module pfb_lane
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (bank_write) begin
-      bank_addr <= {ctx_slot[wb_ctx], wb_word};
-      bank_din <= (wb_wbank == BW_WRITE_ZERO_HI) ? {24'd0, result_q} : {result_q, pair_low};
-    end else if (bank_read) begin
-      bank_addr <= {ctx_slot[rd_ctx], rd_word};
-    end
+  // Bank address and data, held while the macro is not selected
+  logic address_clk;
+  logic data_clk;
+
+  pfb_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(bank_write | bank_read),
+    .scan_en(scan_en),
+    .gclk(address_clk)
+  );
+
+  pfb_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(bank_write),
+    .scan_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    bank_addr <= bank_write ? {ctx_slot[wb_ctx], wb_word} : {ctx_slot[rd_ctx], rd_word};
+  end
+
+  always_ff @(posedge data_clk) begin
+    bank_din <= (wb_wbank == BW_WRITE_ZERO_HI) ? {24'd0, result_q} : {result_q, pair_low};
   end
 
 endmodule

@@ -133,6 +133,10 @@ module pfb_result
   tag_t address_tag;
   tag_t data_tag;
 
+  // Between reads the address rests on a word that the slice does not have,
+  // which keeps the lanes' read registers closed.
+  localparam logic [4:0] READ_IDLE = 5'(SLICE_WORDS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -148,7 +152,7 @@ module pfb_result
       address_tag <= '0;
       data_tag <= '0;
       rdp_ctx <= 1'b0;
-      rdp_addr <= '0;
+      rdp_addr <= READ_IDLE;
     end else if (hold) begin
       busy <= 1'b0;
       reading <= 1'b0;
@@ -159,11 +163,13 @@ module pfb_result
       slice_free <= 1'b0;
       address_tag <= '0;
       data_tag <= '0;
+      rdp_addr <= READ_IDLE;
     end else begin
       state_free <= 1'b0;
       slice_free <= 1'b0;
       data_tag <= address_tag;
       address_tag <= '0;
+      rdp_addr <= READ_IDLE;
       if (take) begin
         busy <= 1'b1;
         reading <= 1'b1;
