@@ -595,7 +595,16 @@ module pfb_sequencer
   assign square_rounded = square_acc[47:21] + 27'(square_up);
   assign table_ready = (square_phase == SQUARE_IDLE) & (kappa_seen == cfg.kappa);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic square_clk;
+
+  pfb_clock_gate u_square_gate (
+    .clk(clk),
+    .enable((square_phase != SQUARE_IDLE) | (kappa_seen != cfg.kappa)),
+    .scan_en(scan_en),
+    .gclk(square_clk)
+  );
+
+  always_ff @(posedge square_clk or negedge rst_n) begin
     if (!rst_n) begin
       square_phase <= SQUARE_IDLE;
       kappa_seen <= '0;
@@ -703,8 +712,16 @@ module pfb_sequencer
   logic [127:0] channel_valid;
   logic retire_take;
   logic retire_pick;
+  logic channel_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  pfb_clock_gate u_channel_gate (
+    .clk(clk),
+    .enable(hold | restart_valid | retire_take),
+    .scan_en(scan_en),
+    .gclk(channel_clk)
+  );
+
+  always_ff @(posedge channel_clk or negedge rst_n) begin
     if (!rst_n) begin
       channel_valid <= '0;
     end else if (hold) begin
@@ -826,15 +843,68 @@ module pfb_sequencer
   tag_t [3:0] buffer_tag;
   tag_t [2:0] state_tag;
   tag_t [2:0] noise_tag;
+  logic buffer_tag_clk;
+  logic state_tag_clk;
+  logic noise_tag_clk;
+  logic buffer_tag_run;
+  logic state_tag_run;
+  logic noise_tag_run;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each tag pipeline runs while a read enters or is in flight
+  always_comb begin
+    buffer_tag_run = want_buffer;
+    state_tag_run = want_state;
+    noise_tag_run = want_noise;
+    for (int i = 0; i < 4; i++) begin
+      buffer_tag_run |= buffer_tag[i].valid;
+    end
+    for (int i = 0; i < 3; i++) begin
+      state_tag_run |= state_tag[i].valid;
+      noise_tag_run |= noise_tag[i].valid;
+    end
+  end
+
+  pfb_clock_gate u_buffer_tag_gate (
+    .clk(clk),
+    .enable(buffer_tag_run),
+    .scan_en(scan_en),
+    .gclk(buffer_tag_clk)
+  );
+
+  pfb_clock_gate u_state_tag_gate (
+    .clk(clk),
+    .enable(state_tag_run),
+    .scan_en(scan_en),
+    .gclk(state_tag_clk)
+  );
+
+  pfb_clock_gate u_noise_tag_gate (
+    .clk(clk),
+    .enable(noise_tag_run),
+    .scan_en(scan_en),
+    .gclk(noise_tag_clk)
+  );
+
+  always_ff @(posedge buffer_tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       buffer_tag <= '0;
-      state_tag <= '0;
-      noise_tag <= '0;
     end else begin
       buffer_tag <= {buffer_tag[2:0], tag_t'{want_buffer & ~hold, fetch_lane, fetch_phase}};
+    end
+  end
+
+  always_ff @(posedge state_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_tag <= '0;
+    end else begin
       state_tag <= {state_tag[1:0], tag_t'{want_state & ~hold, fetch_lane, fetch_phase}};
+    end
+  end
+
+  always_ff @(posedge noise_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_tag <= '0;
+    end else begin
       noise_tag <= {noise_tag[1:0], tag_t'{want_noise & ~hold, fetch_lane, fetch_phase}};
     end
   end
@@ -968,10 +1038,6 @@ module pfb_sequencer
       fetch_phase <= '0;
       drain_count <= '0;
       stage_lanes <= '0;
-      stage_channel <= '0;
-      stage_entry <= '0;
-      stage_fresh <= '0;
-      stage_aided <= '0;
     end else if (hold) begin
       fetch_state <= FETCH_IDLE;
       fetch_lane <= '0;
@@ -987,10 +1053,6 @@ module pfb_sequencer
             fetch_lane <= '0;
             fetch_phase <= '0;
             stage_lanes <= startable;
-            stage_channel <= head_channel;
-            stage_entry <= head_entry;
-            stage_fresh <= ~startable | ~head_known;
-            stage_aided <= startable & head_aided;
           end
         end
         FETCH_READ: begin
@@ -1018,6 +1080,30 @@ module pfb_sequencer
           end
         end
       endcase
+    end
+  end
+
+  // Records of the fetch, taken as it starts
+  logic stage_clk;
+
+  pfb_clock_gate u_stage_gate (
+    .clk(clk),
+    .enable(fetch_go),
+    .scan_en(scan_en),
+    .gclk(stage_clk)
+  );
+
+  always_ff @(posedge stage_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_channel <= '0;
+      stage_entry <= '0;
+      stage_fresh <= '0;
+      stage_aided <= '0;
+    end else begin
+      stage_channel <= head_channel;
+      stage_entry <= head_entry;
+      stage_fresh <= ~startable | ~head_known;
+      stage_aided <= startable & head_aided;
     end
   end
 
@@ -1098,19 +1184,59 @@ module pfb_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (want_state) begin
-      state_addr <= {channel_now, fetch_phase[0]};
-    end else if (state_wr_valid) begin
-      state_addr <= state_wr_addr;
-      state_din <= state_wr_data;
-    end
-    if (want_noise) begin
-      noise_addr <= {1'b0, channel_now};
-    end else if (noise_write) begin
-      noise_addr <= {1'b0, stage_channel[noise_lane]};
-      noise_din <= stage_noise[noise_lane];
-    end
+  // Bank addresses and data, held while the macros are not selected
+  logic state_write;
+  logic noise_bank_write;
+  logic state_address_clk;
+  logic state_data_clk;
+  logic noise_address_clk;
+  logic noise_data_clk;
+
+  assign state_write = ~want_state & state_wr_valid;
+  assign noise_bank_write = ~want_noise & noise_write;
+
+  pfb_clock_gate u_state_address_gate (
+    .clk(clk),
+    .enable(want_state | state_wr_valid),
+    .scan_en(scan_en),
+    .gclk(state_address_clk)
+  );
+
+  pfb_clock_gate u_state_data_gate (
+    .clk(clk),
+    .enable(state_write),
+    .scan_en(scan_en),
+    .gclk(state_data_clk)
+  );
+
+  pfb_clock_gate u_noise_address_gate (
+    .clk(clk),
+    .enable(want_noise | noise_write),
+    .scan_en(scan_en),
+    .gclk(noise_address_clk)
+  );
+
+  pfb_clock_gate u_noise_data_gate (
+    .clk(clk),
+    .enable(noise_bank_write),
+    .scan_en(scan_en),
+    .gclk(noise_data_clk)
+  );
+
+  always_ff @(posedge state_address_clk) begin
+    state_addr <= want_state ? {channel_now, fetch_phase[0]} : state_wr_addr;
+  end
+
+  always_ff @(posedge state_data_clk) begin
+    state_din <= state_wr_data;
+  end
+
+  always_ff @(posedge noise_address_clk) begin
+    noise_addr <= want_noise ? {1'b0, channel_now} : {1'b0, stage_channel[noise_lane]};
+  end
+
+  always_ff @(posedge noise_data_clk) begin
+    noise_din <= stage_noise[noise_lane];
   end
 
   // Buffer read request, registered ahead of the intake's port register
@@ -1200,13 +1326,31 @@ module pfb_sequencer
                  & ((slot_state[fetch_ctx] == SLOT_FREE)
                   | ((slot_state[fetch_ctx] == SLOT_OUT) & (out_ctx == fetch_ctx) & (out_state_read | state_free)));
 
+  logic load_write;
+  logic load_clk;
+
+  assign load_write = loading & ~load_wait & ~hold;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ld_valid <= 1'b0;
+    end else begin
+      ld_valid <= load_write;
+    end
+  end
+
+  pfb_clock_gate u_load_gate (
+    .clk(clk),
+    .enable(load_write),
+    .scan_en(scan_en),
+    .gclk(load_clk)
+  );
+
+  always_ff @(posedge load_clk or negedge rst_n) begin
+    if (!rst_n) begin
       ld_ctx <= 1'b0;
       ld_addr <= '0;
     end else begin
-      ld_valid <= loading & ~load_wait & ~hold;
       ld_ctx <= fetch_ctx;
       ld_addr <= load_address(load_step);
     end
@@ -1221,7 +1365,7 @@ module pfb_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     for (int l = 0; l < LANES; l++) begin
       ld_data[l] <= load_word(load_step, stage_lanes[l], stage_fresh[l], stage_aided[l],
                               measurement[l], stage_state[l], stage_aid[l], cfg.x0_amp);
@@ -1378,10 +1522,6 @@ module pfb_sequencer
       loaded <= 1'b0;
       load_step <= '0;
       slot_lanes <= '0;
-      slot_channel <= '0;
-      slot_fresh <= '0;
-      slot_unaided <= '0;
-      slot_index <= '0;
     end else if (hold) begin
       slot_state <= '0;
       finished <= '0;
@@ -1522,12 +1662,6 @@ module pfb_sequencer
         invs_ready[fetch_ctx] <= 1'b0;
         older <= (slot_state[~fetch_ctx] == SLOT_RUN) ? ~fetch_ctx : fetch_ctx;
         slot_lanes[fetch_ctx] <= stage_lanes;
-        slot_channel[fetch_ctx] <= stage_channel;
-        slot_fresh[fetch_ctx] <= stage_fresh;
-        slot_unaided[fetch_ctx] <= ~stage_aided;
-        for (int l = 0; l < LANES; l++) begin
-          slot_index[fetch_ctx][l] <= 5'(stage_channel[l] / 7'(LANES));
-        end
       end else if (loading && !load_wait) begin
         load_step <= load_step + 5'd1;
         if (int'(load_step) == LOAD_WORDS - 1) begin
@@ -1539,6 +1673,43 @@ module pfb_sequencer
         loaded <= 1'b0;
       end
     end
+  end
+
+  // Records of each slot, taken at its load
+  for (genvar c = 0; c < 2; c++) begin : g_slot
+    logic record_clk;
+    logic [LANES-1:0][6:0] channel;
+    logic [LANES-1:0] fresh;
+    logic [LANES-1:0] unaided;
+    logic [LANES-1:0][4:0] index;
+
+    pfb_clock_gate u_record_gate (
+      .clk(clk),
+      .enable(load_go & (fetch_ctx == 1'(c))),
+      .scan_en(scan_en),
+      .gclk(record_clk)
+    );
+
+    always_ff @(posedge record_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        channel <= '0;
+        fresh <= '0;
+        unaided <= '0;
+        index <= '0;
+      end else begin
+        channel <= stage_channel;
+        fresh <= stage_fresh;
+        unaided <= ~stage_aided;
+        for (int l = 0; l < LANES; l++) begin
+          index[l] <= 5'(stage_channel[l] / 7'(LANES));
+        end
+      end
+    end
+
+    assign slot_channel[c] = channel;
+    assign slot_fresh[c] = fresh;
+    assign slot_unaided[c] = unaided;
+    assign slot_index[c] = index;
   end
 
   // Retire handshake with the result port
@@ -1585,8 +1756,6 @@ module pfb_sequencer
       p2_update <= '0;
       p2_offset <= '0;
       op_valid <= 1'b0;
-      op_ctx <= 1'b0;
-      op <= '0;
       rd_valid <= 1'b0;
       rd_ctx <= 1'b0;
       rd_word <= '0;
@@ -1603,8 +1772,6 @@ module pfb_sequencer
       p2_update <= p1_update;
       p2_offset <= p1_offset;
       op_valid <= p2_valid & ~hold;
-      op_ctx <= p2_ctx;
-      op <= p2_op;
       rd_valid <= issue & candidate_op.bank_read;
       rd_ctx <= candidate;
       rd_word <= candidate_op.word;
@@ -1612,7 +1779,27 @@ module pfb_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Operation and broadcast word, loaded only with a valid operation
+  logic op_clk;
+
+  pfb_clock_gate u_op_gate (
+    .clk(clk),
+    .enable(p2_valid),
+    .scan_en(scan_en),
+    .gclk(op_clk)
+  );
+
+  always_ff @(posedge op_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      op_ctx <= 1'b0;
+      op <= '0;
+    end else begin
+      op_ctx <= p2_ctx;
+      op <= p2_op;
+    end
+  end
+
+  always_ff @(posedge op_clk) begin
     bcast <= broadcast(p2_op.bc, cfg.kappa, kappa_sq, cfg.q);
   end
 
@@ -1690,21 +1877,66 @@ module pfb_sequencer
       saturated_add <= '0;
       sent_add <= 1'b0;
       landed_add <= 1'b0;
-      unaided_count <= '0;
-      clamped_count <= '0;
-      saturated_count <= '0;
-      results_count <= '0;
-      landed_count <= '0;
     end else begin
       unaided_add <= fetch_go ? ones(startable & ~head_aided) : 3'd0;
       clamped_add <= invs_valid ? ones(clamped & slot_lanes[invs_ctx]) : 3'd0;
       saturated_add <= ones(sat_pulse);
       sent_add <= result_sent;
       landed_add <= landed_pulse;
+    end
+  end
+
+  // Each counter's clock runs only in a cycle in which it counts
+  logic [4:0] count_step;
+  logic [4:0] count_clk;
+
+  assign count_step = {landed_add, sent_add, saturated_add != '0, clamped_add != '0, unaided_add != '0};
+
+  for (genvar i = 0; i < 5; i++) begin : g_count
+    pfb_clock_gate u_gate (
+      .clk(clk),
+      .enable(count_step[i]),
+      .scan_en(scan_en),
+      .gclk(count_clk[i])
+    );
+  end
+
+  always_ff @(posedge count_clk[0] or negedge rst_n) begin
+    if (!rst_n) begin
+      unaided_count <= '0;
+    end else begin
       unaided_count <= unaided_count + 32'(unaided_add);
+    end
+  end
+
+  always_ff @(posedge count_clk[1] or negedge rst_n) begin
+    if (!rst_n) begin
+      clamped_count <= '0;
+    end else begin
       clamped_count <= clamped_count + 32'(clamped_add);
+    end
+  end
+
+  always_ff @(posedge count_clk[2] or negedge rst_n) begin
+    if (!rst_n) begin
+      saturated_count <= '0;
+    end else begin
       saturated_count <= saturated_count + 32'(saturated_add);
+    end
+  end
+
+  always_ff @(posedge count_clk[3] or negedge rst_n) begin
+    if (!rst_n) begin
+      results_count <= '0;
+    end else begin
       results_count <= results_count + 32'(sent_add);
+    end
+  end
+
+  always_ff @(posedge count_clk[4] or negedge rst_n) begin
+    if (!rst_n) begin
+      landed_count <= '0;
+    end else begin
       landed_count <= landed_count + 32'(landed_add);
     end
   end
