@@ -57,10 +57,22 @@ module pfb_result
   // C/N0 codes of both contexts
   logic [1:0][LANES-1:0][7:0] code_table;
 
-  always_ff @(posedge clk) begin
-    if (cn0_valid) begin
-      code_table[cn0_ctx] <= cn0_code;
+  for (genvar c = 0; c < 2; c++) begin : g_code
+    logic code_clk;
+    logic [LANES-1:0][7:0] codes;
+
+    pfb_clock_gate u_gate (
+      .clk(clk),
+      .enable(cn0_valid & (cn0_ctx == 1'(c))),
+      .scan_en(scan_en),
+      .gclk(code_clk)
+    );
+
+    always_ff @(posedge code_clk) begin
+      codes <= cn0_code;
     end
+
+    assign code_table[c] = codes;
   end
 
   // Slot being sent
@@ -208,12 +220,20 @@ module pfb_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      work_unaided <= retire_unaided;
-      work_code <= code_table[retire_ctx];
-      busy_channel <= retire_channel;
-    end
+  // Records of the slot being sent
+  logic work_clk;
+
+  pfb_clock_gate u_work_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_unaided <= retire_unaided;
+    work_code <= code_table[retire_ctx];
+    busy_channel <= retire_channel;
   end
 
   // Assembly registers, one beat each, behind the result clock gate
