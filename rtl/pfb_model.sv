@@ -376,16 +376,8 @@ module pfb_model #(parameter int LANES = 4) (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stage1_valid <= 1'b0;
-      stage1_ctx <= 1'b0;
-      stage1_quadrature <= 1'b0;
-      stage1_word <= '0;
-      stage1_lane <= '0;
     end else begin
       stage1_valid <= row_emit;
-      stage1_ctx <= emit_ctx;
-      stage1_quadrature <= emit_k[0];
-      stage1_word <= emit_word;
-      stage1_lane <= emit_lane;
     end
   end
 
@@ -395,6 +387,20 @@ module pfb_model #(parameter int LANES = 4) (
     .scan_en(scan_en),
     .gclk(stage1_clk)
   );
+
+  always_ff @(posedge stage1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage1_ctx <= 1'b0;
+      stage1_quadrature <= 1'b0;
+      stage1_word <= '0;
+      stage1_lane <= '0;
+    end else begin
+      stage1_ctx <= emit_ctx;
+      stage1_quadrature <= emit_k[0];
+      stage1_word <= emit_word;
+      stage1_lane <= emit_lane;
+    end
+  end
 
   always_ff @(posedge stage1_clk) begin
     stage1_u <= saturate(25'(row_tau) + 25'(row_offset));
@@ -472,7 +478,18 @@ module pfb_model #(parameter int LANES = 4) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The program counters, the decoded op and the scoreboard change only from the start of a
+  // linearization to its finish.
+  logic lin_clk;
+
+  pfb_clock_gate u_lin_gate (
+    .clk(clk),
+    .enable(lin_start | lin_busy),
+    .scan_en(scan_en),
+    .gclk(lin_clk)
+  );
+
+  always_ff @(posedge lin_clk or negedge rst_n) begin
     if (!rst_n) begin
       lin_busy <= 1'b0;
       lin_ctx <= 1'b0;
@@ -546,7 +563,20 @@ module pfb_model #(parameter int LANES = 4) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The tags run while an op enters or is in flight
+  logic tag_clk;
+  logic tag_run;
+
+  assign tag_run = issue_any | tag[1].valid | tag[2].valid | tag[3].valid | tag[4].valid;
+
+  pfb_clock_gate u_tag_gate (
+    .clk(clk),
+    .enable(tag_run),
+    .scan_en(scan_en),
+    .gclk(tag_clk)
+  );
+
+  always_ff @(posedge tag_clk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
     end else begin
@@ -668,7 +698,7 @@ module pfb_model #(parameter int LANES = 4) (
   // Scoreboard: a slot is pending from the issue of the op that writes it until its result is written,
   // and c and sn are pending from the start of the linearization until the CORDIC writes them.
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge lin_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
