@@ -95,7 +95,17 @@ module pfb_cn0 #(parameter int LANES = 4) (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pipeline_clk;
+
+  pfb_clock_gate u_pipeline_gate (
+    .clk(clk),
+    .enable(busy),
+    .scan_en(scan_en),
+    .gclk(pipeline_clk)
+  );
+
+  // Every tag is idle again by the end of a job, so the tags share the pipeline's gate
+  always_ff @(posedge pipeline_clk or negedge rst_n) begin
     if (!rst_n) begin
       product_tag <= '0;
       power_tag <= '0;
@@ -112,15 +122,6 @@ module pfb_cn0 #(parameter int LANES = 4) (
       log_tag <= noise_tag;
     end
   end
-
-  logic pipeline_clk;
-
-  pfb_clock_gate u_pipeline_gate (
-    .clk(clk),
-    .enable(busy),
-    .scan_en(scan_en),
-    .gclk(pipeline_clk)
-  );
 
   // Pairs to square: prompt I and Q, then early minus late I and Q, of each lane
   logic pairs_clk;

@@ -100,7 +100,17 @@ module pfb_reciprocal #(parameter int LANES = 4) (
     assign issue = issuing && (32'(issue_lane) < LANES);
     assign finish[e] = tag_valid[3] && tag_odd[3] && !issuing && !tag_valid[2];
 
-    always_ff @(posedge clk or negedge rst_n) begin
+    // The engine's counters and tags hold from its last result to the next start
+    logic control_clk;
+
+    pfb_clock_gate u_control_gate (
+      .clk(clk),
+      .enable(start | normalize | issuing | (|tag_valid)),
+      .scan_en(scan_en),
+      .gclk(control_clk)
+    );
+
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         normalize <= 1'b0;
         normalize_lane <= '0;
@@ -137,7 +147,7 @@ module pfb_reciprocal #(parameter int LANES = 4) (
     end
 
     // Half-step tags through the multiplier and the rounding
-    always_ff @(posedge clk or negedge rst_n) begin
+    always_ff @(posedge control_clk or negedge rst_n) begin
       if (!rst_n) begin
         tag_valid <= '0;
         tag_odd <= '0;
