@@ -242,6 +242,7 @@ module pfb
   pfb_intake #(.LANES(LANES)) u_intake (
     .clk(clk),
     .rst_n(compute_rst_n),
+    .scan_en(scan_en),
     .hold(intake_hold),
     .bist_en(bist_en),
     .cfg_landed(cfg_landed),

@@ -12,6 +12,7 @@ module pfb_intake
 ) (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
   input  logic hold,
   input  logic bist_en,
   input  logic cfg_landed,
@@ -129,17 +130,45 @@ module pfb_intake
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Buffer address and data, held while the macro is not selected
+  logic buffer_write;
+  logic address_clk;
+  logic data_clk;
+
+  assign buffer_write = aid_write | second_write | first_write;
+
+  pfb_clock_gate u_address_gate (
+    .clk(clk),
+    .enable(seq_rd_valid | buffer_write),
+    .scan_en(scan_en),
+    .gclk(address_clk)
+  );
+
+  pfb_clock_gate u_data_gate (
+    .clk(clk),
+    .enable(buffer_write),
+    .scan_en(scan_en),
+    .gclk(data_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
     if (seq_rd_valid) begin
       buf_addr <= seq_rd_addr;
     end else if (aid_write) begin
       buf_addr <= {1'b0, aid_channel};
-      buf_din <= aid_hold;
     end else if (second_write) begin
       buf_addr <= {1'b1, second_lane, second_entry, 1'b1};
-      buf_din <= {1'b0, second_data};
-    end else if (first_write) begin
+    end else begin
       buf_addr <= {1'b1, meas_lane, first_entry, 1'b0};
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (aid_write) begin
+      buf_din <= aid_hold;
+    end else if (second_write) begin
+      buf_din <= {1'b0, second_data};
+    end else begin
       buf_din <= meas_hold[126:63];
     end
   end
@@ -147,22 +176,46 @@ module pfb_intake
   // Port registers
   logic meas_transfer;
   logic aid_transfer;
+  logic meas_clk;
+  logic aid_clk;
+  logic second_clk;
 
   assign meas_transfer = meas_valid & meas_ready;
   assign aid_transfer = aid_valid & aid_ready;
 
-  always_ff @(posedge clk) begin
-    if (meas_transfer) begin
-      meas_hold <= meas_data;
-    end
-    if (aid_transfer) begin
-      aid_hold <= aid_data;
-    end
-    if (first_write) begin
-      second_data <= meas_hold[62:0];
-      second_lane <= meas_lane;
-      second_entry <= first_entry;
-    end
+  pfb_clock_gate u_meas_gate (
+    .clk(clk),
+    .enable(meas_transfer),
+    .scan_en(scan_en),
+    .gclk(meas_clk)
+  );
+
+  pfb_clock_gate u_aid_gate (
+    .clk(clk),
+    .enable(aid_transfer),
+    .scan_en(scan_en),
+    .gclk(aid_clk)
+  );
+
+  pfb_clock_gate u_second_gate (
+    .clk(clk),
+    .enable(first_write),
+    .scan_en(scan_en),
+    .gclk(second_clk)
+  );
+
+  always_ff @(posedge meas_clk) begin
+    meas_hold <= meas_data;
+  end
+
+  always_ff @(posedge aid_clk) begin
+    aid_hold <= aid_data;
+  end
+
+  always_ff @(posedge second_clk) begin
+    second_data <= meas_hold[62:0];
+    second_lane <= meas_lane;
+    second_entry <= first_entry;
   end
 
   // Ready outputs, from the state after this cycle
@@ -213,20 +266,29 @@ module pfb_intake
     end
   end
 
-  // Queue pointers and the channels they hold
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Queue pointers, which move only with a write or a pop
+  logic pointer_clk;
+  logic wait_clk;
+  logic waiting;
+
+  pfb_clock_gate u_pointer_gate (
+    .clk(clk),
+    .enable(hold | first_write | second_write | (|pop)),
+    .scan_en(scan_en),
+    .gclk(pointer_clk)
+  );
+
+  always_ff @(posedge pointer_clk or negedge rst_n) begin
     if (!rst_n) begin
       tail <= '0;
       head <= '0;
       count <= '0;
       shown <= '0;
-      head_wait <= '0;
     end else if (hold) begin
       tail <= '0;
       head <= '0;
       count <= '0;
       shown <= '0;
-      head_wait <= '0;
     end else begin
       count <= count_next;
       for (int l = 0; l < LANES; l++) begin
@@ -237,6 +299,32 @@ module pfb_intake
           head[l] <= head[l] + 4'd1;
         end
         shown[l] <= shown[l] + 5'(second_write && second_lane == 2'(l)) - 5'(pop[l]);
+      end
+    end
+  end
+
+  // Head timers, counting while a shown record waits
+  always_comb begin
+    waiting = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      waiting |= (shown[l] != '0) & (head_wait[l] != 6'(TIMEOUT));
+    end
+  end
+
+  pfb_clock_gate u_wait_gate (
+    .clk(clk),
+    .enable(hold | (|pop) | waiting),
+    .scan_en(scan_en),
+    .gclk(wait_clk)
+  );
+
+  always_ff @(posedge wait_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_wait <= '0;
+    end else if (hold) begin
+      head_wait <= '0;
+    end else begin
+      for (int l = 0; l < LANES; l++) begin
         if (pop[l]) begin
           head_wait[l] <= '0;
         end else if (shown[l] != '0 && head_wait[l] != 6'(TIMEOUT)) begin
@@ -246,12 +334,23 @@ module pfb_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < LANES; l++) begin
-      if (first_write && meas_lane == 2'(l)) begin
-        queued_channel[l][first_entry] <= meas_channel;
-      end
+  // Channels of the queued records, one gate a lane
+  for (genvar l = 0; l < LANES; l++) begin : g_queue
+    logic queue_clk;
+    logic [DEPTH-1:0][6:0] channels;
+
+    pfb_clock_gate u_gate (
+      .clk(clk),
+      .enable(first_write & (meas_lane == 2'(l))),
+      .scan_en(scan_en),
+      .gclk(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      channels[first_entry] <= meas_channel;
     end
+
+    assign queued_channel[l] = channels;
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_head
@@ -262,14 +361,31 @@ module pfb_intake
   end
 
   // Aiding-valid flags and the restart bit
+  logic flags_clk;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      aid_flags <= '0;
       restart_valid <= 1'b0;
+    end else if (hold) begin
+      restart_valid <= 1'b0;
+    end else begin
+      restart_valid <= aid_write & aid_hold[56];
+    end
+  end
+
+  pfb_clock_gate u_flags_gate (
+    .clk(clk),
+    .enable(hold | aid_clear | aid_write),
+    .scan_en(scan_en),
+    .gclk(flags_clk)
+  );
+
+  always_ff @(posedge flags_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aid_flags <= '0;
       restart_channel <= '0;
     end else if (hold) begin
       aid_flags <= '0;
-      restart_valid <= 1'b0;
     end else begin
       if (aid_clear) begin
         aid_flags[aid_clear_channel] <= 1'b0;
@@ -277,7 +393,6 @@ module pfb_intake
       if (aid_write) begin
         aid_flags[aid_channel] <= 1'b1;
       end
-      restart_valid <= aid_write & aid_hold[56];
       restart_channel <= aid_channel;
     end
   end
@@ -300,7 +415,16 @@ module pfb_intake
   assign idle = ((int'(quiet_count) == QUIET_CYCLES) | ~cfg_landed) & ~meas_full & ~second_full & ~aid_full & (count == '0);
 
   // Dropped records
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic dropped_clk;
+
+  pfb_clock_gate u_dropped_gate (
+    .clk(clk),
+    .enable((meas_drop | aid_drop) & ~hold),
+    .scan_en(scan_en),
+    .gclk(dropped_clk)
+  );
+
+  always_ff @(posedge dropped_clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_dropped <= '0;
       aid_dropped <= '0;
