@@ -57,10 +57,22 @@ module pfb_result
   // C/N0 codes of both contexts
   logic [1:0][LANES-1:0][7:0] code_table;
 
-  always_ff @(posedge clk) begin
-    if (cn0_valid) begin
-      code_table[cn0_ctx] <= cn0_code;
+  for (genvar c = 0; c < 2; c++) begin : g_code
+    logic code_clk;
+    logic [LANES-1:0][7:0] codes;
+
+    pfb_clock_gate u_gate (
+      .clk(clk),
+      .enable(cn0_valid & (cn0_ctx == 1'(c))),
+      .scan_en(scan_en),
+      .gclk(code_clk)
+    );
+
+    always_ff @(posedge code_clk) begin
+      codes <= cn0_code;
     end
+
+    assign code_table[c] = codes;
   end
 
   // Slot being sent
@@ -133,6 +145,10 @@ module pfb_result
   tag_t address_tag;
   tag_t data_tag;
 
+  // Between reads the address rests on a word that the slice does not have,
+  // which keeps the lanes' read registers closed.
+  localparam logic [4:0] READ_IDLE = 5'(SLICE_WORDS);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
@@ -148,7 +164,7 @@ module pfb_result
       address_tag <= '0;
       data_tag <= '0;
       rdp_ctx <= 1'b0;
-      rdp_addr <= '0;
+      rdp_addr <= READ_IDLE;
     end else if (hold) begin
       busy <= 1'b0;
       reading <= 1'b0;
@@ -159,11 +175,13 @@ module pfb_result
       slice_free <= 1'b0;
       address_tag <= '0;
       data_tag <= '0;
+      rdp_addr <= READ_IDLE;
     end else begin
       state_free <= 1'b0;
       slice_free <= 1'b0;
       data_tag <= address_tag;
       address_tag <= '0;
+      rdp_addr <= READ_IDLE;
       if (take) begin
         busy <= 1'b1;
         reading <= 1'b1;
@@ -202,12 +220,20 @@ module pfb_result
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      work_unaided <= retire_unaided;
-      work_code <= code_table[retire_ctx];
-      busy_channel <= retire_channel;
-    end
+  // Records of the slot being sent
+  logic work_clk;
+
+  pfb_clock_gate u_work_gate (
+    .clk(clk),
+    .enable(take),
+    .scan_en(scan_en),
+    .gclk(work_clk)
+  );
+
+  always_ff @(posedge work_clk) begin
+    work_unaided <= retire_unaided;
+    work_code <= code_table[retire_ctx];
+    busy_channel <= retire_channel;
   end
 
   // Assembly registers, one beat each, behind the result clock gate
