@@ -415,27 +415,34 @@ module pfb_intake
   assign idle = ((int'(quiet_count) == QUIET_CYCLES) | ~cfg_landed) & ~meas_full & ~second_full & ~aid_full & (count == '0);
 
   // Dropped records
-  logic dropped_clk;
+  // With 128 channels served no channel number lies above the range, so the
+  // counters read 0 and have no registers.
+  if (SERVED < 128) begin : g_dropped
+    logic dropped_clk;
 
-  pfb_clock_gate u_dropped_gate (
-    .clk(clk),
-    .enable((meas_drop | aid_drop) & ~hold),
-    .scan_en(scan_en),
-    .gclk(dropped_clk)
-  );
+    pfb_clock_gate u_dropped_gate (
+      .clk(clk),
+      .enable((meas_drop | aid_drop) & ~hold),
+      .scan_en(scan_en),
+      .gclk(dropped_clk)
+    );
 
-  always_ff @(posedge dropped_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      meas_dropped <= '0;
-      aid_dropped <= '0;
-    end else begin
-      if (meas_drop && !hold) begin
-        meas_dropped <= meas_dropped + 32'd1;
-      end
-      if (aid_drop && !hold) begin
-        aid_dropped <= aid_dropped + 32'd1;
+    always_ff @(posedge dropped_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        meas_dropped <= '0;
+        aid_dropped <= '0;
+      end else begin
+        if (meas_drop && !hold) begin
+          meas_dropped <= meas_dropped + 32'd1;
+        end
+        if (aid_drop && !hold) begin
+          aid_dropped <= aid_dropped + 32'd1;
+        end
       end
     end
+  end else begin : g_no_dropped
+    assign meas_dropped = '0;
+    assign aid_dropped = '0;
   end
 
 endmodule
