@@ -18,6 +18,7 @@
     "rtl/pfb_intake.sv",
     "rtl/pfb_sequencer.sv",
     "rtl/pfb_result.sv",
+    "rtl/pfb_wake.sv",
     "rtl/pfb.sv"
   ],
   "inc": [],

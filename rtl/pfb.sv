@@ -5,7 +5,9 @@
 // The model unit, the reciprocal and the C/N0 estimator serve all lanes at
 // once. BIST requests pass a register at the left edge and another at each
 // macro, and the read data comes back through a select register and a
-// register at the left edge, five cycles in all.
+// register at the left edge, five cycles in all. Between epochs the clock of
+// the intake, sequencer, common and lane stages stops, and only the resets,
+// the idle control, the BIST entry and the configuration crossing run.
 module pfb
   import pfb_pkg::*;
 #(
@@ -101,16 +103,29 @@ module pfb
     end
   end
 
-  always_ff @(posedge clk) begin
+  // BIST data registers take an edge only around a session: from the port's
+  // bist_en until the trail after it has run out.
+  logic bist_data_enable;
+  logic bist_data_clk;
+
+  pfb_clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(bist_data_enable),
+    .scan_en(scan_en),
+    .gclk(bist_data_clk)
+  );
+
+  always_ff @(posedge bist_data_clk) begin
     bist_addr_q <= bist_addr;
     bist_din_q <= bist_din;
     bist_bm_q <= bist_bm;
   end
 
+  // The macros' BIST enables stay low outside a session
   logic [MACROS-1:0] bist_macro_men;
 
   for (genvar m = 0; m < MACROS; m++) begin : g_bist_select
-    assign bist_macro_men[m] = bist_men_q & (bist_sel_q == 3'(m));
+    assign bist_macro_men[m] = bist_men_q & bist_en_q & (bist_sel_q == 3'(m));
   end
 
   // Functional logic is held as after a compute reset while BIST runs and
@@ -159,13 +174,73 @@ module pfb
 
   assign bist_hold = bist_en_q | (bist_trail != '0);
   assign units_rst_n = compute_rst_n & (units_run | test_mode);
+  assign bist_data_enable = bist_en | bist_hold;
+
+  // Idle control and the stage clocks
+  logic quiet;
+  logic cfg_pending;
+  logic cfg_running;
+  logic asleep;
+  logic intake_enable;
+  logic sequencer_enable;
+  logic common_enable;
+  logic lane_enable;
+  logic intake_clk;
+  logic sequencer_clk;
+  logic common_clk;
+  logic lane_clk;
+
+  pfb_wake u_wake (
+    .clk(clk),
+    .rst_n(compute_rst_n),
+    .meas_valid(meas_valid),
+    .aid_valid(aid_valid),
+    .bist_en(bist_en),
+    .quiet(quiet),
+    .res_valid(res_valid),
+    .bist_hold(bist_hold),
+    .cfg_pending(cfg_pending),
+    .intake_enable(intake_enable),
+    .sequencer_enable(sequencer_enable),
+    .common_enable(common_enable),
+    .lane_enable(lane_enable),
+    .running(cfg_running),
+    .asleep(asleep)
+  );
+
+  pfb_clock_gate u_intake_gate (
+    .clk(clk),
+    .enable(intake_enable),
+    .scan_en(scan_en),
+    .gclk(intake_clk)
+  );
+
+  pfb_clock_gate u_sequencer_gate (
+    .clk(clk),
+    .enable(sequencer_enable),
+    .scan_en(scan_en),
+    .gclk(sequencer_clk)
+  );
+
+  pfb_clock_gate u_common_gate (
+    .clk(clk),
+    .enable(common_enable),
+    .scan_en(scan_en),
+    .gclk(common_clk)
+  );
+
+  pfb_clock_gate u_lane_gate (
+    .clk(clk),
+    .enable(lane_enable),
+    .scan_en(scan_en),
+    .gclk(lane_clk)
+  );
 
   // Register file and configuration crossing
   pfb_cfg_t cfg_set;
   pfb_cfg_t cfg;
   pfb_status_t cfg_status;
   pfb_status_t status;
-  logic quiet;
   logic cfg_landed;
   logic landed_pulse;
 
@@ -192,6 +267,9 @@ module pfb
     .cfg_set(cfg_set),
     .cfg_status(cfg_status),
     .quiet(quiet),
+    .running(cfg_running),
+    .asleep(asleep),
+    .pending(cfg_pending),
     .cfg(cfg),
     .cfg_landed(cfg_landed),
     .landed_pulse(landed_pulse),
@@ -240,7 +318,7 @@ module pfb
   logic [63:0] buf_dout;
 
   pfb_intake #(.LANES(LANES)) u_intake (
-    .clk(clk),
+    .clk(intake_clk),
     .rst_n(compute_rst_n),
     .hold(intake_hold),
     .bist_en(bist_en),
@@ -275,7 +353,7 @@ module pfb
   );
 
   pfb_sram_256x64 u_meas_buf (
-    .clk(clk),
+    .clk(intake_clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .men(buf_men),
@@ -382,7 +460,7 @@ module pfb
   logic [LANES-1:0][63:0] cn0_noise;
 
   pfb_sequencer #(.LANES(LANES)) u_sequencer (
-    .clk(clk),
+    .clk(sequencer_clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .hold(sequencer_hold),
@@ -477,7 +555,7 @@ module pfb
   );
 
   pfb_sram_256x64 u_state (
-    .clk(clk),
+    .clk(sequencer_clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .men(state_men),
@@ -497,7 +575,7 @@ module pfb
   );
 
   pfb_sram_256x64 u_noise (
-    .clk(clk),
+    .clk(sequencer_clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .men(noise_men),
@@ -526,31 +604,64 @@ module pfb
   logic [PAIRS-1:0][2:0] pair_rd_word;
   logic [LANES-1:0] lane_rd_init;
 
+  // The lanes read an operation and a read request only under their valid
+  // bits, so the fields take an edge only when one is issued and otherwise
+  // keep the last one issued.
+  logic read_clk;
+
+  pfb_clock_gate u_read_gate (
+    .clk(common_clk),
+    .enable(seq_rd_valid),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
   for (genvar p = 0; p < PAIRS; p++) begin : g_pair
-    always_ff @(posedge clk or negedge units_rst_n) begin
+    logic op_clk;
+
+    pfb_clock_gate u_op_gate (
+      .clk(common_clk),
+      .enable(seq_op_valid),
+      .scan_en(scan_en),
+      .gclk(op_clk)
+    );
+
+    always_ff @(posedge common_clk or negedge units_rst_n) begin
       if (!units_rst_n) begin
         pair_op_valid[p] <= 1'b0;
+        pair_rd_valid[p] <= 1'b0;
+      end else begin
+        pair_op_valid[p] <= seq_op_valid;
+        pair_rd_valid[p] <= seq_rd_valid;
+      end
+    end
+
+    always_ff @(posedge op_clk or negedge units_rst_n) begin
+      if (!units_rst_n) begin
         pair_op_ctx[p] <= 1'b0;
         pair_op[p] <= '0;
-        pair_rd_valid[p] <= 1'b0;
+      end else begin
+        pair_op_ctx[p] <= seq_op_ctx;
+        pair_op[p] <= seq_op;
+      end
+    end
+
+    always_ff @(posedge op_clk) begin
+      pair_bcast[p] <= seq_bcast;
+    end
+
+    always_ff @(posedge read_clk or negedge units_rst_n) begin
+      if (!units_rst_n) begin
         pair_rd_ctx[p] <= 1'b0;
         pair_rd_word[p] <= '0;
       end else begin
-        pair_op_valid[p] <= seq_op_valid;
-        pair_op_ctx[p] <= seq_op_ctx;
-        pair_op[p] <= seq_op;
-        pair_rd_valid[p] <= seq_rd_valid;
         pair_rd_ctx[p] <= seq_rd_ctx;
         pair_rd_word[p] <= seq_rd_word;
       end
     end
-
-    always_ff @(posedge clk) begin
-      pair_bcast[p] <= seq_bcast;
-    end
   end
 
-  always_ff @(posedge clk or negedge units_rst_n) begin
+  always_ff @(posedge read_clk or negedge units_rst_n) begin
     if (!units_rst_n) begin
       lane_rd_init <= '0;
     end else begin
@@ -572,7 +683,7 @@ module pfb
     logic [47:0] bank_din;
 
     pfb_lane u_lane (
-      .clk(clk),
+      .clk(lane_clk),
       .rst_n(units_rst_n),
       .scan_en(scan_en),
       .op_valid(pair_op_valid[l / 2]),
@@ -620,7 +731,7 @@ module pfb
     );
 
     pfb_sram_256x48 u_cov (
-      .clk(clk),
+      .clk(lane_clk),
       .rst_n(compute_rst_n),
       .scan_en(scan_en),
       .men(bank_men),
@@ -642,7 +753,7 @@ module pfb
 
   // Model unit, reciprocal and C/N0 estimator
   pfb_model #(.LANES(LANES)) u_model (
-    .clk(clk),
+    .clk(common_clk),
     .rst_n(units_rst_n),
     .scan_en(scan_en),
     .cap_valid(wb_valid[0] & wb_lin[0]),
@@ -662,7 +773,7 @@ module pfb
   );
 
   pfb_reciprocal #(.LANES(LANES)) u_reciprocal (
-    .clk(clk),
+    .clk(common_clk),
     .rst_n(units_rst_n),
     .scan_en(scan_en),
     .s_valid(wb_valid[0] & wb_ws[0]),
@@ -676,7 +787,7 @@ module pfb
   );
 
   pfb_cn0 #(.LANES(LANES)) u_cn0 (
-    .clk(clk),
+    .clk(common_clk),
     .rst_n(units_rst_n),
     .scan_en(scan_en),
     .meas_shift(cfg.meas_shift),
@@ -696,7 +807,7 @@ module pfb
 
   // Result port
   pfb_result #(.LANES(LANES)) u_result (
-    .clk(clk),
+    .clk(common_clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .hold(result_hold),
@@ -762,7 +873,7 @@ module pfb
     endcase
   end
 
-  always_ff @(posedge clk or negedge compute_rst_n) begin
+  always_ff @(posedge bist_data_clk or negedge compute_rst_n) begin
     if (!compute_rst_n) begin
       bist_select_q <= '0;
       bist_dout <= '0;

@@ -18,6 +18,9 @@ module pfb_cfg_cdc
   output pfb_status_t cfg_status,
 
   input  logic quiet,
+  input  logic running,
+  input  logic asleep,
+  output logic pending,
   output pfb_cfg_t cfg,
   output logic cfg_landed,
   output logic landed_pulse,
@@ -104,7 +107,11 @@ module pfb_cfg_cdc
     .q(cfg_alive)
   );
 
-  assign apply = send_req_sync & ~applied & quiet & cfg_alive;
+  // A set waiting here, or a landed set about to be dropped by a register
+  // reset, wakes the compute side. The set is applied only while every stage
+  // runs.
+  assign pending = (send_req_sync & ~applied & cfg_alive) | (cfg_landed & ~cfg_alive);
+  assign apply = send_req_sync & ~applied & quiet & cfg_alive & running;
   assign need = ~cfg_landed;
 
   // Applied set
@@ -156,8 +163,9 @@ module pfb_cfg_cdc
   pfb_status_t status_hold;
 
   logic status_sample;
+  logic status_parked;
 
-  assign status_sample = ~status_req & ~status_ack_sync;
+  assign status_sample = ~status_req & ~status_ack_sync & ~status_parked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -166,6 +174,17 @@ module pfb_cfg_cdc
       status_req <= 1'b1;
     end else if (status_req && status_ack_sync) begin
       status_req <= 1'b0;
+    end
+  end
+
+  // While the compute side sleeps its counters hold, so once a sample has
+  // been taken asleep no further round starts until it wakes. A register
+  // reset ends the pause, so that the cleared copy is refilled.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      status_parked <= 1'b0;
+    end else begin
+      status_parked <= asleep & cfg_alive & (status_parked | status_sample);
     end
   end
 

@@ -1,10 +1,11 @@
 // 256 x 48 single-port SRAM with its read-data register and BIST entry register.
 //
 // The functional pins come straight from the caller's flops. The BIST pins pass
-// through a register here, at the macro. Both memory enables are held low while
-// scan_en is high and for one cycle on each side of a change of A_BIST_EN, as
-// the macro requires. The read-data register takes A_DOUT at the edge after a
-// read and holds it until the next one.
+// through a register here, at the macro, whose data bits take an edge only
+// while BIST runs. Both memory enables are held low while scan_en is high and
+// for one cycle on each side of a change of A_BIST_EN, as the macro requires.
+// The read-data register takes A_DOUT at the edge after a read and holds it
+// until the next one.
 module pfb_sram_256x48 (
   input  logic clk,
   input  logic rst_n,
@@ -62,7 +63,17 @@ module pfb_sram_256x48 (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // BIST data, loaded only while BIST runs
+  logic bist_data_clk;
+
+  pfb_clock_gate u_bist_gate (
+    .clk(clk),
+    .enable(bist_en),
+    .scan_en(scan_en),
+    .gclk(bist_data_clk)
+  );
+
+  always_ff @(posedge bist_data_clk) begin
     bist_addr_q <= bist_addr;
     bist_din_q <= bist_din;
     bist_bm_q <= bist_bm;
@@ -110,10 +121,17 @@ module pfb_sram_256x48 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      dout <= macro_dout;
-    end
+  logic read_clk;
+
+  pfb_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_done),
+    .scan_en(scan_en),
+    .gclk(read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    dout <= macro_dout;
   end
 
 endmodule

@@ -1,0 +1,92 @@
+// Idle control: stops the compute clock of the four stages between epochs.
+//
+// The block falls asleep once it has been quiet for IDLE_DELAY cycles in a row,
+// and every stage gate then closes. A record, an aiding record or bist_en opens
+// the intake gate in the same cycle, straight from the port, and the sequencer,
+// common and lane stages follow one edge apart. A configuration waiting in the
+// crossing wakes the block the same way, a cycle later, through the count.
+//
+// Quiet means no channel queued or in flight, the result port empty, no BIST
+// hold, no configuration waiting in the crossing and the three ports low. No
+// register behind the gates can then change except for short tails, which
+// 64 cycles flush: the intake's quiet count (64 cycles, and the count here is
+// reset by meas_valid as well), the KAPPA_SQ product after a landing (26), the
+// status increments (2), the multiplier and tag pipelines of the units (under
+// 10). Every counter of the units runs only under a job, and no job is open
+// while the sequencer is quiet. The sleeping stages' inputs are the ports, the
+// always-on registers (BIST hold, configuration, landed pulse) and the other
+// stages, and each of these wakes the block before it changes.
+module pfb_wake #(
+  parameter int IDLE_DELAY = 64
+) (
+  input  logic clk,
+  input  logic rst_n,
+
+  input  logic meas_valid,
+  input  logic aid_valid,
+  input  logic bist_en,
+  input  logic quiet,
+  input  logic res_valid,
+  input  logic bist_hold,
+  input  logic cfg_pending,
+
+  output logic intake_enable,
+  output logic sequencer_enable,
+  output logic common_enable,
+  output logic lane_enable,
+  output logic running,
+  output logic asleep
+);
+
+  localparam int COUNT_BITS = $clog2(IDLE_DELAY + 1);
+
+  // Quiet cycles in a row
+  logic quiet_now;
+  logic settled;
+  logic [COUNT_BITS-1:0] quiet_count;
+
+  assign quiet_now = quiet & ~res_valid & ~bist_hold & ~cfg_pending & ~meas_valid & ~aid_valid & ~bist_en;
+  assign settled = (quiet_count == COUNT_BITS'(IDLE_DELAY));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quiet_count <= '0;
+    end else if (!quiet_now) begin
+      quiet_count <= '0;
+    end else if (!settled) begin
+      quiet_count <= quiet_count + COUNT_BITS'(1);
+    end
+  end
+
+  // Stage enables. The intake takes the ports at once, so the edge that
+  // takes the first record is already clocked. Every later stage reads only
+  // stages that wake before it. BIST opens all stages at the next edge,
+  // because the wrappers and the holds must see bist_en_q as they do awake.
+  logic sequencer_on;
+  logic common_on;
+  logic lane_on;
+
+  assign intake_enable = ~settled | meas_valid | aid_valid | bist_en;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequencer_on <= 1'b1;
+      common_on <= 1'b1;
+      lane_on <= 1'b1;
+    end else begin
+      sequencer_on <= intake_enable;
+      common_on <= sequencer_on | bist_en;
+      lane_on <= common_on | bist_en;
+    end
+  end
+
+  assign sequencer_enable = sequencer_on;
+  assign common_enable = common_on;
+  assign lane_enable = lane_on;
+
+  // A configuration lands only while every stage runs, in this cycle and
+  // the next, so that no consumer misses the copy or the landed pulse.
+  assign running = ~settled & sequencer_on & common_on & lane_on;
+  assign asleep = settled;
+
+endmodule
