@@ -1,21 +1,20 @@
-// Idle control: stops the compute clock of the four stages between epochs.
+// Idle control: stops the clock of the four compute stages between epochs.
 //
 // The block falls asleep once it has been quiet for IDLE_DELAY cycles in a row,
 // and every stage gate then closes. A record, an aiding record or bist_en opens
 // the intake gate in the same cycle, straight from the port, and the sequencer,
 // common and lane stages follow one edge apart. A configuration waiting in the
-// crossing wakes the block the same way, a cycle later, through the count.
+// crossing wakes the block the same way, one cycle later, through the count.
 //
-// Quiet means no channel queued or in flight, the result port empty, no BIST
-// hold, no configuration waiting in the crossing and the three ports low. No
-// register behind the gates can then change except for short tails, which
-// 64 cycles flush: the intake's quiet count (64 cycles, and the count here is
-// reset by meas_valid as well), the KAPPA_SQ product after a landing (26), the
-// status increments (2), the multiplier and tag pipelines of the units (under
-// 10). Every counter of the units runs only under a job, and no job is open
-// while the sequencer is quiet. The sleeping stages' inputs are the ports, the
-// always-on registers (BIST hold, configuration, landed pulse) and the other
-// stages, and each of these wakes the block before it changes.
+// Quiet means no record queued and no channel in flight, the result port
+// empty, no BIST hold, no configuration waiting and the three ports low. The
+// registers behind the gates then change only in short tails, which 64 cycles
+// flush: the intake's own quiet count (64), the KAPPA_SQ product after a
+// landing (26), the status increments (3) and the multiplier and tag pipelines
+// of the units (under 10). Every other counter of the units runs only under a
+// job, and no job is open while the sequencer is quiet. A sleeping stage reads
+// only the ports, the always-on registers and the other stages, and each of
+// these wakes the block before it changes what the stage would load.
 module pfb_wake #(
   parameter int IDLE_DELAY = 64
 ) (
