@@ -179,7 +179,6 @@ module pfb
   // Idle control and the stage clocks
   logic quiet;
   logic cfg_pending;
-  logic cfg_running;
   logic asleep;
   logic intake_enable;
   logic sequencer_enable;
@@ -204,7 +203,6 @@ module pfb
     .sequencer_enable(sequencer_enable),
     .common_enable(common_enable),
     .lane_enable(lane_enable),
-    .running(cfg_running),
     .asleep(asleep)
   );
 
@@ -267,7 +265,6 @@ module pfb
     .cfg_set(cfg_set),
     .cfg_status(cfg_status),
     .quiet(quiet),
-    .running(cfg_running),
     .asleep(asleep),
     .pending(cfg_pending),
     .cfg(cfg),

@@ -18,7 +18,6 @@ module pfb_cfg_cdc
   output pfb_status_t cfg_status,
 
   input  logic quiet,
-  input  logic running,
   input  logic asleep,
   output logic pending,
   output pfb_cfg_t cfg,
@@ -108,10 +107,9 @@ module pfb_cfg_cdc
   );
 
   // A set waiting here, or a landed set about to be dropped by a register
-  // reset, wakes the compute side. The set is applied only while every stage
-  // runs.
+  // reset, wakes the compute side
   assign pending = (send_req_sync & ~applied & cfg_alive) | (cfg_landed & ~cfg_alive);
-  assign apply = send_req_sync & ~applied & quiet & cfg_alive & running;
+  assign apply = send_req_sync & ~applied & quiet & cfg_alive;
   assign need = ~cfg_landed;
 
   // Applied set

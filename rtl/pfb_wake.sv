@@ -4,7 +4,7 @@
 // and every stage gate then closes. A record, an aiding record or bist_en opens
 // the intake gate in the same cycle, straight from the port, and the sequencer,
 // common and lane stages follow one edge apart. A configuration waiting in the
-// crossing wakes the block the same way, one cycle later, through the count.
+// crossing opens every gate at once, so it lands in the same cycle as awake.
 //
 // Quiet means no record queued and no channel in flight, the result port
 // empty, no BIST hold, no configuration waiting and the three ports low. The
@@ -33,7 +33,6 @@ module pfb_wake #(
   output logic sequencer_enable,
   output logic common_enable,
   output logic lane_enable,
-  output logic running,
   output logic asleep
 );
 
@@ -61,11 +60,13 @@ module pfb_wake #(
   // takes the first record is already clocked. Every later stage reads only
   // stages that wake before it. BIST opens all stages at the next edge,
   // because the wrappers and the holds must see bist_en_q as they do awake.
+  // A waiting configuration opens them all in its own cycle and keeps them
+  // open in the next, so the copy and the landed pulse reach every consumer.
   logic sequencer_on;
   logic common_on;
   logic lane_on;
 
-  assign intake_enable = ~settled | meas_valid | aid_valid | bist_en;
+  assign intake_enable = ~settled | meas_valid | aid_valid | bist_en | cfg_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -74,18 +75,14 @@ module pfb_wake #(
       lane_on <= 1'b1;
     end else begin
       sequencer_on <= intake_enable;
-      common_on <= sequencer_on | bist_en;
-      lane_on <= common_on | bist_en;
+      common_on <= sequencer_on | bist_en | cfg_pending;
+      lane_on <= common_on | bist_en | cfg_pending;
     end
   end
 
-  assign sequencer_enable = sequencer_on;
-  assign common_enable = common_on;
-  assign lane_enable = lane_on;
-
-  // A configuration lands only while every stage runs, in this cycle and
-  // the next, so that no consumer misses the copy or the landed pulse.
-  assign running = ~settled & sequencer_on & common_on & lane_on;
+  assign sequencer_enable = sequencer_on | cfg_pending;
+  assign common_enable = common_on | cfg_pending;
+  assign lane_enable = lane_on | cfg_pending;
   assign asleep = settled;
 
 endmodule
