@@ -61,8 +61,8 @@ module pfb_wake #(
   // stages that wake before it, except that the lanes read the sequencer's
   // loads and context slots, which change no earlier than when a record has
   // reached a queue head, three edges after it was taken and once the lanes
-  // run. BIST opens all stages at the next edge,
-  // because the wrappers and the holds must see bist_en_q as they do awake.
+  // run. BIST opens all stages at the next edge, because the wrappers and
+  // the holds must see bist_en_q as they do awake.
   // A waiting configuration opens them all in its own cycle and keeps them
   // open in the next, so the copy and the landed pulse reach every consumer.
   logic sequencer_on;
