@@ -36,6 +36,7 @@ C/N0 estimator     ``pfb_cn0``                         power averages, measureme
 result port        ``pfb_result``                      two-beat results, state write-back
 register file      ``pfb_regfile``                     register port on ``cfg_clk``
 crossing           ``pfb_cfg_cdc``                     configuration into ``clk``, status back
+idle control       ``pfb_wake``                        idle state, stage clock gates' enables
 wrappers           ``pfb_sram_256x64``,                macros with read-data register and BIST gating,
                    ``pfb_sram_256x48``,                kit clock gate, synchronizers
                    ``pfb_clock_gate``,
@@ -504,9 +505,10 @@ run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses
 the reset synchronizers. ``scan_en`` holds every macro's ``A_MEN`` and
 ``A_BIST_MEN`` low. Eight scan chains, seven on ``clk`` and one on
 ``cfg_clk``, are stitched after placement. Clock gates (``sg13g2_slgcp_1``
-behind ``pfb_clock_gate``, test enable on ``scan_en``) cover each lane's
-slice contexts, the model unit, the reciprocal, the C/N0 estimator, the
-result registers and the register file.
+behind ``pfb_clock_gate``, test enable on ``scan_en``) stop the four
+compute stages in the idle state and gate the register groups that hold
+(`Power and the idle state`_), and cover the register file and the
+crossing's held sets. In ``shift`` every gate is open.
 
 BIST
 ----
@@ -531,6 +533,112 @@ cleared at the first edge, and every session length, one cycle included,
 gives the edges that the interface specification states. The port-to-flop
 path crosses the die from the left edge and meets the 3.4 ns input budget
 like the path to the hold flops, which the ECO's sign-off times (run 018).
+
+Power and the idle state
+========================
+
+The correlator bank dumps 128 channels once per 1 ms code epoch of 147,312
+cycles, and the block needs about 14,200 of them to return every result.
+For the remaining nine tenths of the epoch it waits, and the power that a
+navigation unit budgets for is the average over the whole epoch. Release
+2.0 therefore stops the compute clock near the root of its tree while the
+block waits, and gates every register group that holds during the busy part.
+
+Targets
+-------
+
+All figures are at the typical corner (1.2 V, 25 C), from the sign-off power
+check on the final netlist with its extracted parasitics and the activity of
+a bench run.
+
+===========================  ==========================================  ======================
+window                       run and window                              limit
+===========================  ==========================================  ======================
+epoch average                ``cadence`` case, one whole epoch from the  12 mW, and at most 60%
+                             second dump to the third                    of release 1.2's
+busy                         ``workload`` case, its measured epoch       92 mW
+                             (the IR check's basis)
+wait                         ``cadence`` case, from the second epoch's   reported
+                             last result to the third dump
+===========================  ==========================================  ======================
+
+The ``cadence`` case dumps all 128 channels once per epoch, with aiding as in
+the workload case and the status reads and configuration write that a
+navigation processor makes between epochs. Release 1.2's figures for the same
+windows are in ``runs/020_power_baseline.rst``: BASELINE_TEXT
+
+Idle state
+----------
+
+The block falls asleep once it has been quiet for 64 cycles in a row. Quiet
+means no record queued and no channel in flight (the sequencer's ``quiet``),
+``res_valid`` low, no BIST hold, no configuration waiting in the crossing,
+and ``meas_valid``, ``aid_valid`` and ``bist_en`` low. After 64 such cycles
+every register behind the stage gates holds its value, because the last
+tails (the intake's own quiet count, the KAPPA squarer after a landing, the
+status increments and the units' short pipelines) end within 64 cycles, and
+no other counter runs without an open job. Stopping the clock then changes
+nothing that a later cycle reads.
+
+Four clock gates (``pfb_clock_gate``, test enable on ``scan_en``) sit at the
+root of the ``clk`` tree, one for each stage:
+
+=========  ================================================  ===========================
+stage      units                                             first edge after a wake
+=========  ================================================  ===========================
+intake     ``u_intake``, ``u_meas_buf``                      n
+sequencer  ``u_sequencer``, ``u_state``, ``u_noise``         n+1
+common     ``u_result``, ``u_model``, ``u_reciprocal``,      n+2
+           ``u_cn0``, the lane-pair registers
+lane       the four lanes and their covariance banks         n+3
+=========  ================================================  ===========================
+
+Edge n is the first edge that samples ``meas_valid``, ``aid_valid`` or
+``bist_en`` high. The intake gate takes these three ports straight into its
+enable, so edge n is already clocked and the first record is taken exactly as
+when the block is awake. ``meas_ready`` and ``aid_ready`` keep their values
+while the block sleeps. The later stages follow one edge apart. Each reads
+only stages that woke before it, and the lanes, which read the sequencer's
+loads directly, see them change no earlier than when a record reaches a queue
+head, three edges after it was taken. ``bist_en`` opens every stage from edge
+n+1, since the wrappers and the holds must see ``bist_en_q`` there as when
+awake. A configuration waiting in the crossing opens all four gates in its
+own cycle and keeps them open for one more, so it lands in the same cycle as
+when the block is awake, and the landed pulse reaches every consumer. A
+compute reset leaves the block awake. Nothing at the ports, in timing or
+value, differs from an awake block, except that the status counters' copy
+pauses while the block sleeps (the counters do not change then), so a read
+can return a copy from another round of the handshake than an awake block's,
+inside the lag that the interface specification allows.
+
+What stays on is the ``clk`` tree from the root to the four stage gates and
+to 50 flops on the plain clock: the reset synchronizers, the BIST entry and
+hold registers, ``pfb_wake``'s quiet count and stage flags, and the
+crossing's compute side. The register file and its half of the crossing run
+on ``cfg_clk``, whose own gates open only for a transfer.
+
+Register groups
+---------------
+
+Inside the stages, every register group that holds while no operation
+passes it has a clock gate of its own, opened by the valid, first or last bit
+of what enters it, a write strobe, or a counter's step. The lanes' issue,
+operand, multiplier, accumulator, tail, write-back and bank port registers,
+the sequencer's channel flags, records, tags, bank ports, loads, operation
+and status counters, the intake's port, queue, pointer and flag registers,
+the result port's code tables, the model unit's and reciprocal's counters
+and tags, the lane-pair registers, and each wrapper's read-data and BIST
+registers are gated so. The BIST data registers at the left edge open only
+around a BIST session. The accumulator's gate takes the registered valid bit
+of its stage, so no logic enters the one-cycle accumulate loop. The result
+port parks its read address on slice word 31, which no lane holds, between
+reads, so each lane loads its read data only when a read is presented.
+
+A macro is selected only in a cycle that accesses it, and its clock stops
+with its stage. Each macro's clock pins hang on a tap behind its own stage
+gate (`Clock tree`_). A gate on each macro's own clock would save under
+0.05 mW: a deselected macro draws about 0.01 mW from a running clock (run
+020).
 
 Floorplan
 =========
@@ -566,12 +674,16 @@ Clock tree
 ----------
 
 One tree serves ``clk`` and a small one ``cfg_clk``, with at most eight
-loads on any buffer. The macros' clock pins lead their channel registers by
+loads on any buffer. The ``clk`` tree's root drives the four stage gates and
+the always-on flops, and a tree behind each stage gate drives its registers
+and the units' own gates. The macros' clock pins lead their channel registers by
 a designed skew of about 1 ns at the slow corner, so that the SRAM inputs'
 hold of up to 1.25 ns needs few delay cells (review item R6). Each macro's
 two clock pins are taken off the tree before it is built and hung afterwards
 on a two-buffer branch, tapped at the level of the tree nearest a 1.0 ns lead
-over that macro's registers. The lead also widens the window of the
+over that macro's registers. The tap lies behind the macro's stage gate and
+ahead of any gate further down, so the macro runs whenever its stage runs
+and stops with it. The lead also widens the window of the
 5.3 to 5.6 ns read path, at the cost of the macros' input setup, where they
 have about 5 ns to spare.
 

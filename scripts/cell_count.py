@@ -17,6 +17,7 @@ UNITS = [
     ("result", {"pfb_result"}),
     ("register file", {"pfb_regfile"}),
     ("crossing", {"pfb_cfg_cdc"}),
+    ("idle control", {"pfb_wake"}),
     ("wrappers", {"pfb_sram_256x64", "pfb_sram_256x48", "pfb_clock_gate", "pfb_sync", "pfb_reset_sync"}),
 ]
 
