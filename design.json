@@ -42,7 +42,8 @@
       "+case=bist +seed=6",
       "+case=range_order +seed=7",
       "+case=saturation +seed=8",
-      "+case=bist_pulse +seed=9"
+      "+case=bist_pulse +seed=9",
+      "+case=cadence +seed=10"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,6 +29,17 @@ STATUS_CYCLES = 400
 SUM_SCALE = 4096
 KAPPA = 340 / ONE
 
+# Code epoch of the cadence case, and the parts of it that depend on the
+# design. On the RTL the last record of a full dump is taken 6,817 cycles
+# after the first, and the register accesses after dumps 0 and 1 take 141 and
+# 107 cycles at the phase of cfg_clk they meet. The 128 aiding records and the
+# next dump's first transfer take 256 cycles.
+EPOCH_CYCLES = 147312
+INTAKE_CYCLES = 6817
+RESULT_WAIT = 12000
+HANDSHAKE_CYCLES = (141, 107)
+AIDING_CYCLES = 256
+
 
 class Signal:
     """True offsets of one channel's replica, and its correlator sums."""
@@ -122,7 +133,7 @@ class Case:
     def advance_unaided(self, channel):
         self.signal(channel).advance()
 
-    def epoch(self, channels, scale=SUM_SCALE, sums=None, stalls=None, measured=False, figures=False):
+    def epoch(self, channels, scale=SUM_SCALE, sums=None, stalls=None, measured=False, figures=False, wait=0):
         """Expected results first, then the records back to back.
 
         stalls maps a record index to a number of cycles for which res_ready
@@ -130,6 +141,8 @@ class Case:
         epoch has its window held to the schedule model's, so it must start
         idle, run at the full input rate with res_ready high, and be followed
         by nothing but a drain. figures makes its window the run's figure.
+        wait idles that many cycles after the last record, before the window
+        closes, so that a long enough wait leaves the close nothing to drain.
         """
         records = []
         expected = []
@@ -157,6 +170,8 @@ class Case:
                 self.command(READY_MODE, self.ready)
             if record is not None:
                 self.command(MEAS, record)
+        if wait:
+            self.idle(wait)
         if measured:
             self.command(EPOCH_MARK, 0)
         self.results += len(expected)
@@ -724,7 +739,39 @@ def bist_pulse():
     return case
 
 
-CASES = (workload, backpressure, aiding, resets, config_midepoch, bist, range_order, saturation, bist_pulse)
+def cadence():
+    """Three dumps one code epoch apart, with a navigation processor's register traffic between them.
+
+    The testbench runs its commands in turn. From one dump's first record to
+    the next the case spends the intake of the dump, the wait for its
+    results, the register accesses, the rest and the aiding records. The rest
+    is what EPOCH_CYCLES leaves of the others, so on the RTL the dumps start
+    exactly 147,312 cycles apart (at cycles 298, 147,610 and 294,922). A design
+    whose ports behave alike cycle for cycle keeps that. In any other, each
+    dump moves by the change in its intake time, and the register accesses by
+    up to three cycles (a cfg_clk period) as the phase of cfg_clk moves.
+    """
+    case = Case("cadence", 10, "three dumps of 128 channels one code epoch apart, status reads and a "
+                               "configuration write between them")
+    case.comment("dumps 147,312 cycles apart on the RTL; intake and register handshakes are the design's")
+    channels = list(range(128))
+    for epoch in range(3):
+        case.comment(f"dump {epoch}, its results, then the status reads")
+        aid_all(case, channels)
+        case.epoch(channels, measured=True, figures=epoch == 1, wait=RESULT_WAIT)
+        for name in ("RESULTS", "UNAIDED", "MEAS_DROPPED", "AID_DROPPED", "SATURATED", "CFG_LANDED"):
+            case.expect_register(name)
+        if epoch == 0:
+            case.comment("process noise of frq raised; it lands while the block is quiet, before the next dump")
+            case.write("Q_FRQ", 0x000C00)
+            case.expect_register("Q_FRQ", 0x000C00)
+        if epoch < 2:
+            case.idle(EPOCH_CYCLES - INTAKE_CYCLES - RESULT_WAIT - HANDSHAKE_CYCLES[epoch] - AIDING_CYCLES)
+            case.pfb.settle()
+    return case
+
+
+CASES = (workload, backpressure, aiding, resets, config_midepoch, bist, range_order, saturation, bist_pulse, cadence)
 
 
 # replay
