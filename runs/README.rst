@@ -7,8 +7,8 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013 and 016 to 019 are sign-off's (the ECO's
-configuration in 018 and 019), run 009 reads the hand-off views in OpenSTA,
+flow's own; runs 006, 008, 012, 013 and 016 to 020 are sign-off's (the ECO's
+configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
 grounded metal. The DRC count of runs 010, 012 and 013 is the kit's density
 items, all of them windows over the notch or TopMetal2 (see run 010); the
@@ -38,4 +38,5 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 017   2026-12-22  7daefef   release PASS       +0.102    0         +0.063   0         0      2,273,639   017_release_1_1_bars.rst
 018   2026-12-22  c03b906   ECO SIGNOFF PASS   +0.091    0         +0.063   0         0      2,273,685   018_release_1_2.rst
 019   2026-12-22  c03b906   ECO release PASS   +0.091    0         +0.063   0         0      2,273,685   019_release_1_2_bars.rst
+020   2026-12-22  c03b906   power, 3 windows   n/a       n/a       n/a      n/a       n/a    2,273,685   020_power_baseline.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
