@@ -43,7 +43,8 @@
       "+case=range_order +seed=7",
       "+case=saturation +seed=8",
       "+case=bist_pulse +seed=9",
-      "+case=cadence +seed=10"
+      "+case=cadence +seed=10",
+      "+case=idle_wake +seed=11"
     ]
   },
   "spec": "doc/spec.rst",

@@ -6,6 +6,7 @@ words {opcode[11:0], operand[127:0]} as 35 hex digits a line.
 
 import argparse
 import copy
+import itertools
 import math
 import random
 from contextlib import contextmanager
@@ -39,6 +40,12 @@ INTAKE_CYCLES = 6817
 RESULT_WAIT = 12000
 HANDSHAKE_CYCLES = (141, 107)
 AIDING_CYCLES = 256
+
+# Waits of the idle and wake case, in cycles after the edge that takes the
+# last beat of a drained epoch. RESULT_LATENCY is the RTL's, from the edge
+# that takes a lone record to the first edge with its res_valid high.
+WAKE_WAITS = (*range(55, 76), 1000)
+RESULT_LATENCY = 692
 
 
 class Signal:
@@ -229,6 +236,34 @@ class Case:
         self.command(MEAS_LATE, record)
         self.command(EXPECT, beats[0])
         self.command(EXPECT_BEAT1, beats[1])
+        self.results += 1
+
+    def lost_measurement(self, channel):
+        """A record offered as bist_en rises, so taken at the first edge that samples it, and lost.
+
+        Its result words are zero, which no result can be, so a block that
+        takes the record at a later edge and serves it fails on the result.
+        """
+        record = measurement_record(channel, self.signal(channel).sums())
+        self.command(MEAS_LATE, record)
+        self.command(EXPECT, 0)
+        self.command(EXPECT_BEAT1, 0)
+
+    def lost_aiding(self, channel):
+        """An aiding record offered as bist_en rises and lost, then the measurement it would have served.
+
+        The aided result words are zero, so a block that takes the aiding
+        record at a later edge fails on the result.
+        """
+        u = self.signal(channel).advance()
+        self.command(AID_LATE, aiding_record(channel, to_fixed(u[0]), to_fixed(u[1])))
+        record = measurement_record(channel, self.signal(channel).sums())
+        beats = self.pfb.measurement(record)
+        self.command(EXPECT_AIDED, 0)
+        self.command(EXPECT_BEAT1, 0)
+        self.command(EXPECT, beats[0])
+        self.command(EXPECT_BEAT1, beats[1])
+        self.command(MEAS, record)
         self.results += 1
 
     def late_aiding(self, channels):
@@ -771,7 +806,110 @@ def cadence():
     return case
 
 
-CASES = (workload, backpressure, aiding, resets, config_midepoch, bist, range_order, saturation, bist_pulse, cadence)
+def idle_wake():
+    """Each port event at every wait from 55 to 75 quiet cycles, and at 1000.
+
+    A block may stop its compute clock after 64 quiet cycles, and nothing of
+    that may show at the ports, so each event must come out as it does on a
+    block that never stops. Every result is checked. A record or aiding
+    record offered in the cycle in which bist_en rises must be taken at the
+    next edge, where BIST loses it, so a block that takes it an edge late
+    serves it and fails. Elsewhere the testbench sees only whether a record
+    is served, not at which edge it was taken.
+    """
+    case = Case("idle_wake", 11, "every kind of port event at and around the 64th quiet cycle after a drained "
+                                 "epoch, and long after it")
+    channels = itertools.cycle(range(128))
+
+    def channel():
+        return next(channels)
+
+    def drained(number=None):
+        number = channel() if number is None else number
+        case.epoch([number])
+        case.command(DRAIN)
+
+    case.comment("a drained epoch; the waits count from the edge that takes its last beat")
+    drained()
+
+    case.comment("measurement record")
+    for wait in WAKE_WAITS:
+        case.idle(wait)
+        drained()
+
+    case.comment("aiding record alone, then the measurement it serves")
+    for wait in WAKE_WAITS:
+        number = channel()
+        case.idle(wait)
+        case.aid(number)
+        drained(number)
+
+    case.comment("configuration write, then a measurement under it")
+    for index, wait in enumerate(WAKE_WAITS):
+        case.idle(wait)
+        case.write("Q_TAU", 0x000100 + 0x40 * (index + 1))
+        case.quiet()
+        drained()
+    case.expect_register("CFG_LANDED")
+
+    case.comment("status read; an aiding record first, so that the counters have crossed")
+    for wait in WAKE_WAITS:
+        number = channel()
+        case.idle(STATUS_CYCLES)
+        case.aid(number)
+        case.idle(wait)
+        case.expect_register("RESULTS")
+        drained(number)
+
+    case.comment("BIST pulse with a record offered as it rises, lost, and one offered during it, taken at the release")
+    for index, wait in enumerate(WAKE_WAITS):
+        case.idle(wait)
+        case.bist_pulse(0, 1 + index % 5, "KAPPA", write=False)
+        case.lost_measurement(channel())
+        case.late_measurement(channel())
+        case.command(DRAIN)
+
+    case.comment("BIST pulse with an aiding record offered as it rises, lost, then a measurement taken at the release")
+    for index, wait in enumerate(WAKE_WAITS):
+        case.idle(wait)
+        case.bist_pulse(0, 1 + index % 5, "KAPPA", write=False)
+        case.lost_aiding(channel())
+        case.command(DRAIN)
+
+    case.comment("compute reset, and a record offered as it ends")
+    for wait in WAKE_WAITS:
+        case.idle(wait)
+        case.command(COMPUTE_RESET, 10)
+        case.pfb.compute_reset()
+        drained()
+
+    case.comment("register reset, then a measurement under the reset values")
+    for index, wait in enumerate(WAKE_WAITS[::3]):
+        case.write("Q_TAU", 0x000300 + 0x40 * index)
+        case.quiet()
+        drained()
+        case.idle(wait)
+        case.command(CFG_RESET, 4)
+        case.pfb.config_reset()
+        case.quiet()
+        drained()
+
+    case.comment("result beat held by res_ready low around the 64th cycle, and long after it")
+    for wait in WAKE_WAITS:
+        case.ready_mode(0)
+        case.epoch([channel()])
+        case.idle(RESULT_LATENCY + wait)
+        case.ready_mode(100)
+        case.command(DRAIN)
+
+    case.quiet(STATUS_CYCLES)
+    for name in ("RESULTS", "UNAIDED", "CFG_LANDED", "Q_TAU"):
+        case.expect_register(name)
+    return case
+
+
+CASES = (workload, backpressure, aiding, resets, config_midepoch, bist, range_order, saturation, bist_pulse, cadence,
+         idle_wake)
 
 
 # replay
@@ -832,13 +970,25 @@ def replay(text):
         elif opcode == MEAS_LATE:
             beats = tuple(int(words[index + offset], 16) & ((1 << 128) - 1) for offset in (0, 1))
             index += 2
+
+            # zero words mark a record that the pulse loses
+            if beats == (0, 0):
+                continue
             if pfb.measurement(operand & ((1 << 127) - 1)) != beats:
                 raise AssertionError(f"word {index}: late measurement does not match its result")
             checked += 1
         elif opcode == AID_LATE:
             pfb.aiding(operand & ((1 << 64) - 1))
         elif opcode == EXPECT_AIDED:
-            pool.append((operand, int(words[index], 16) & ((1 << 128) - 1)))
+            aided = (operand, int(words[index], 16) & ((1 << 128) - 1))
+            unaided = tuple(int(words[index + offset], 16) & ((1 << 128) - 1) for offset in (1, 2))
+
+            # zero aided words mark an aiding record that the pulse loses
+            if aided == (0, 0):
+                pfb.aiding_valid[unaided[0] >> 121] = False
+                pool.append(unaided)
+            else:
+                pool.append(aided)
             index += 3
         elif opcode == BIST:
             macro, address, write = operand & 7, (operand >> 3) & 0xFF, (operand >> 11) & 1
