@@ -4,8 +4,9 @@
 # sign-off takes it
 proc clock_latency {pin corner} {
     with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "clock_latency: no clock arrives at [get_full_name $pin]"
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]
+        || ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "clock_latency: no clock arrives at [get_full_name $pin]: $text"
     }
     expr {($early + $late) / 2.0}
 }

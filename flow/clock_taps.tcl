@@ -12,6 +12,9 @@ set clock_gate_cell sg13g2_slgcp_1
 
 proc pin_xy {iterm} {
     lassign [$iterm getAvgXY] ok x y
+    if {!$ok} {
+        error "clock_taps: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] has no location"
+    }
     list $x $y
 }
 
@@ -113,7 +116,12 @@ foreach inst $macros {
         [$driver findITerm A] connect $net
         place_at $driver $xy
         estimate_parasitics -placement
-        set latency [clock_latency [get_pins $name/A_CLK] slow]
+        # The tree may use inverters: a net that carries the inverted clock
+        # gives the macro no rising edge and is passed over.
+        if {[catch {clock_latency [get_pins $name/A_CLK] slow} latency]} {
+            [$driver findITerm A] disconnect
+            continue
+        }
         set error [expr {abs($latency - $target)}]
         if {$chosen eq "" || $error < $least} {
             set chosen $candidate
