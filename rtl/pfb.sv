@@ -316,6 +316,7 @@ module pfb
 
   pfb_intake #(.LANES(LANES)) u_intake (
     .clk(intake_clk),
+    .ready_clk(clk),
     .rst_n(compute_rst_n),
     .scan_en(scan_en),
     .hold(intake_hold),

@@ -11,6 +11,7 @@ module pfb_intake
   parameter int LANES = 4
 ) (
   input  logic clk,
+  input  logic ready_clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic hold,
@@ -244,22 +245,31 @@ module pfb_intake
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The ready flops run on the ungated clock, so that bist_en clears them at
+  // the first edge that samples it even while the intake's clock is stopped.
+  always_ff @(posedge ready_clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_ready <= 1'b0;
       aid_ready <= 1'b0;
+    end else if (hold) begin
+      meas_ready <= 1'b0;
+      aid_ready <= 1'b0;
+    end else begin
+      meas_ready <= cfg_landed & ~meas_full_next & room & ~bist_en;
+      aid_ready <= cfg_landed & ~aid_full_next & ~meas_valid & ~meas_full_next & ~second_full_next & empty & ~seq_busy & ~bist_en;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       meas_full <= 1'b0;
       second_full <= 1'b0;
       aid_full <= 1'b0;
     end else if (hold) begin
-      meas_ready <= 1'b0;
-      aid_ready <= 1'b0;
       meas_full <= 1'b0;
       second_full <= 1'b0;
       aid_full <= 1'b0;
     end else begin
-      meas_ready <= cfg_landed & ~meas_full_next & room & ~bist_en;
-      aid_ready <= cfg_landed & ~aid_full_next & ~meas_valid & ~meas_full_next & ~second_full_next & empty & ~seq_busy & ~bist_en;
       meas_full <= meas_full_next;
       second_full <= second_full_next;
       aid_full <= aid_full_next;

@@ -1,9 +1,10 @@
 // Idle control: stops the clock of the four compute stages between epochs.
 //
 // The block falls asleep once it has been quiet for IDLE_DELAY cycles in a row,
-// and every stage gate then closes. A record, an aiding record or bist_en opens
-// the intake gate in the same cycle, straight from the port, and the sequencer,
-// common and lane stages follow one edge apart. A configuration waiting in the
+// and every stage gate then closes. A record or an aiding record opens the
+// intake gate in the same cycle, straight from the port, and the sequencer,
+// common and lane stages follow one edge apart. bist_en opens every stage from
+// the next edge. A configuration waiting in the
 // crossing opens every gate at once, so it lands in the same cycle as awake.
 //
 // Quiet means no record queued and no channel in flight, the result port
@@ -62,14 +63,18 @@ module pfb_wake #(
   // loads and context slots, which change no earlier than when a record has
   // reached a queue head, three edges after it was taken and once the lanes
   // run. BIST opens all stages at the next edge, because the wrappers and
-  // the holds must see bist_en_q as they do awake.
+  // the holds must see bist_en_q as they do awake. At the edge that first
+  // samples bist_en only the intake's ready flops change, and they run on the
+  // ungated clock, so bist_en stays off the intake gate's enable: the path
+  // from the left edge to that gate near the clock root was the tightest of
+  // the design (0.16 ns after the tree).
   // A waiting configuration opens them all in its own cycle and keeps them
   // open in the next, so the copy and the landed pulse reach every consumer.
   logic sequencer_on;
   logic common_on;
   logic lane_on;
 
-  assign intake_enable = ~settled | meas_valid | aid_valid | bist_en | cfg_pending;
+  assign intake_enable = ~settled | meas_valid | aid_valid | cfg_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -77,7 +82,7 @@ module pfb_wake #(
       common_on <= 1'b1;
       lane_on <= 1'b1;
     end else begin
-      sequencer_on <= intake_enable;
+      sequencer_on <= intake_enable | bist_en;
       common_on <= sequencer_on | bist_en | cfg_pending;
       lane_on <= common_on | bist_en | cfg_pending;
     end
