@@ -255,8 +255,23 @@ doc/pfb_layout.png: $(FINAL_DIR)/pfb.odb flow/image.tcl
 # (SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv)
 SIGNOFF_FLAGS ?=
 
+# The cadence case's epoch and wait windows follow, measured by the power
+# check on the same build, each in a folder of its own.
 signoff: views check-final check-density fill-timing scan-shift xcheck equivalence-units
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
+	$(MAKE) wake-current power-windows
+
+# Current of each compute stage and the steps of the wake-up, from the busy
+# window's power
+wake-current:
+	python3 scripts/wake_current.py $(BUILD)/signoff/pfb/power/instances.tsv $(FINAL_DIR)/pfb.def
+
+# Power over the cadence case's epoch and wait windows
+power-windows:
+	signoff run signoff/pfb_epoch.toml -D build=$(BUILD) --only power,goals --out $(BUILD)/signoff/pfb_epoch
+	signoff run signoff/pfb_wait.toml -D build=$(BUILD) --only power --out $(BUILD)/signoff/pfb_wait
+
+.PHONY: wake-current power-windows
 
 # Release bars on the build that make signoff left: nothing may stand open
 release:
