@@ -34,6 +34,7 @@ export NOTCH_WIDTH = 0.35
 export NOTCH_HEIGHT = 0.40
 export CORE_MARGIN = 10
 export CORE_UTILIZATION = 52
+export FROZEN_DIE = 2794.08 2150.82
 export MACRO_HALO = 20
 export BANK_CHANNEL = 80
 export READ_STRIP = 15.12

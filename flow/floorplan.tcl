@@ -50,6 +50,15 @@ proc snap {value step} {
 }
 set die_height [snap $height $row_height]
 set die_width [snap [expr {$aspect * $height}] $site_width]
+
+# Frozen outline
+# The outline was frozen at the first release's RTL freeze (specification,
+# Frozen outline). A netlist of another size keeps that die, and only the
+# starting utilization moves.
+if {[info exists ::env(FROZEN_DIE)] && $::env(FROZEN_DIE) ne ""} {
+    puts [format "floorplan: the cells alone would give a die of %.2f x %.2f um" $die_width $die_height]
+    lassign $::env(FROZEN_DIE) die_width die_height
+}
 set notch_x [snap [expr {$die_width * (1.0 - $::env(NOTCH_WIDTH))}] $site_width]
 set notch_y [snap [expr {$die_height * (1.0 - $::env(NOTCH_HEIGHT))}] $row_height]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, die %.2f x %.2f um, notch from (%.2f, %.2f)" \
