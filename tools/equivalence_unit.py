@@ -85,9 +85,11 @@ def cn0_border(lanes):
     return "\n".join(lines) + "\n"
 
 
-# Units that can be proved alone: module of the job, its RTL border, its outputs
+# Units that can be proved alone: module of the job, its RTL border, its outputs,
+# and the output of the stage clock gate that clocks it, which the job takes
+# as its clock
 UNITS = {
-    "u_cn0": ("pfb_cn0_unit", cn0_border, cn0_outputs),
+    "u_cn0": ("pfb_cn0_unit", cn0_border, cn0_outputs, "u_common_gate.u_cell.GCLK"),
 }
 
 
@@ -178,7 +180,8 @@ def escape(net):
 class Cut:
     """The unit's cells, the logic between them and the neighbouring registers, and its border nets."""
 
-    def __init__(self, netlist, unit, directions, logic):
+    def __init__(self, netlist, unit, directions, logic, clock_source):
+        self.clock_source = clock_source
         self.ports, self.cells = read_netlist(netlist)
         self.directions = directions
         self.logic = logic
@@ -242,7 +245,7 @@ class Cut:
                     register = re.sub(r"\$.*$", "", source_name)
                     if pin_out != "Q":
                         register += f".{pin_out}" if width == 1 else f".{pin_out}[{bit}]"
-                    self.sources[net] = register
+                    self.sources[net] = "clk" if register == self.clock_source else register
 
     def scan_only(self, net, seen):
         # Hold buffers on a scan chain are followed to the scan data pin
@@ -343,8 +346,8 @@ def main():
 
     libraries = [os.environ["STDCELL_SLOW_LIB"]] + os.environ["SRAM_SLOW_LIBS"].split()
     directions, logic = read_liberty(libraries)
-    module, border, output_list = UNITS[args.unit]
-    cut = Cut(args.netlist, args.unit, directions, logic)
+    module, border, output_list, clock_source = UNITS[args.unit]
+    cut = Cut(args.netlist, args.unit, directions, logic, clock_source)
 
     os.makedirs(os.path.join(args.folder, "in"), exist_ok=True)
     inputs = cut.write(os.path.join(args.folder, "in", "net.v"), module, cut.outputs(output_list(args.lanes)))
