@@ -564,8 +564,11 @@ wait                         ``cadence`` case, from the second epoch's   reporte
 
 The ``cadence`` case dumps all 128 channels once per epoch, with aiding as in
 the workload case and the status reads and configuration write that a
-navigation processor makes between epochs. Release 1.2's figures for the same
-windows are in ``runs/020_power_baseline.rst``: BASELINE_TEXT
+navigation processor makes between epochs. On release 1.2 the same windows
+read 69.2 mW over the epoch, 66.7 mW in the wait and 102.9 mW busy (run 020,
+"Power over a code epoch, on release 1.2"), so the epoch limit is the 12 mW
+and not 60% of 69.2 mW. The wait then ran every ungated flop and the whole
+clock tree.
 
 Idle state
 ----------
@@ -593,16 +596,20 @@ common     ``u_result``, ``u_model``, ``u_reciprocal``,      n+2
 lane       the four lanes and their covariance banks         n+3
 =========  ================================================  ===========================
 
-Edge n is the first edge that samples ``meas_valid``, ``aid_valid`` or
-``bist_en`` high. The intake gate takes these three ports straight into its
-enable, so edge n is already clocked and the first record is taken exactly as
-when the block is awake. ``meas_ready`` and ``aid_ready`` keep their values
-while the block sleeps. The later stages follow one edge apart. Each reads
+Edge n is the first edge that samples ``meas_valid`` or ``aid_valid`` high.
+The intake gate takes these two ports straight into its enable, so edge n is
+already clocked and the first record is taken exactly as when the block is
+awake. ``meas_ready`` and ``aid_ready`` keep their values while the block
+sleeps, and their flops run on the ungated clock. The later stages follow one edge apart. Each reads
 only stages that woke before it, and the lanes, which read the sequencer's
 loads directly, see them change no earlier than when a record reaches a queue
-head, three edges after it was taken. ``bist_en`` opens every stage from edge
-n+1, since the wrappers and the holds must see ``bist_en_q`` there as when
-awake. A configuration waiting in the crossing opens all four gates in its
+head, three edges after it was taken. ``bist_en`` wakes the block
+differently: at the first edge that samples it only the two ready flops
+change, and they clear there as when awake, since they run on the ungated
+clock. All four stages run from the next edge, since the wrappers and the
+holds must see ``bist_en_q`` there. Keeping ``bist_en`` out of the intake
+gate's enable keeps the long path from the left edge off that gate, which
+sits near the clock root. A configuration waiting in the crossing opens all four gates in its
 own cycle and keeps them open for one more, so it lands in the same cycle as
 when the block is awake, and the landed pulse reaches every consumer. A
 compute reset leaves the block awake. Nothing at the ports, in timing or
@@ -612,9 +619,9 @@ can return a copy from another round of the handshake than an awake block's,
 inside the lag that the interface specification allows.
 
 What stays on is the ``clk`` tree from the root to the four stage gates and
-to 50 flops on the plain clock: the reset synchronizers, the BIST entry and
-hold registers, ``pfb_wake``'s quiet count and stage flags, and the
-crossing's compute side. The register file and its half of the crossing run
+to 52 flops on the plain clock: the reset synchronizers, the BIST entry,
+hold and read-tag registers, ``pfb_wake``'s quiet count and stage flags, the
+crossing's compute side, and the ``meas_ready`` and ``aid_ready`` flops. The register file and its half of the crossing run
 on ``cfg_clk``, whose own gates open only for a transfer.
 
 Register groups

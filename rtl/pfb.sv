@@ -7,7 +7,8 @@
 // macro, and the read data comes back through a select register and a
 // register at the left edge, five cycles in all. Between epochs the clock of
 // the intake, sequencer, common and lane stages stops, and only the resets,
-// the idle control, the BIST entry and the configuration crossing run.
+// the idle control, the BIST entry, the configuration crossing and the two
+// ready flops run.
 module pfb
   import pfb_pkg::*;
 #(
