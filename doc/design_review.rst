@@ -5,7 +5,10 @@ PFB plan review table
 The plan was reviewed by reading, before design work, against the
 requirements. Each row gives the failing case that the review worked through,
 its severity, what the design does about it, and the test or run that covers
-it. Rows R16 to R20 come from a second reading of the plan. The bench runs
+it. Rows R16 to R20 come from a second reading of the plan, and rows R21 to
+R25 from a reading of release 2.0's power architecture (the idle state and
+the clock gates), which also ran the RTL against a copy with the stage gates
+held open. The bench runs
 are the ``+case=`` runs of ``design.json``; model tests are in
 ``model/test_model.py``.
 
@@ -174,3 +177,46 @@ are the ``+case=`` runs of ``design.json``; model tests are in
      - During BIST the sequencer, contexts, queue pointers, result port and
        both flag sets are held as after a compute reset.
      - bench ``bist`` run with BIST entered mid-epoch.
+   * - R21
+     - The idle state is claimed invisible at the ports, but the testbench
+       matches results by value under time-outs, so a wake that shifts
+       ``meas_ready``, ``res_valid`` or a configuration landing by one cycle
+       would pass every case.
+     - serious
+     - A lockstep bench runs the RTL beside a copy with the four stage gates
+       held open, on random and directed traffic with wakes 0 to 300 cycles
+       into sleep, and compares every output before every edge of both
+       clocks.
+     - ``make idle-lockstep`` (run 021); seen to fail with the ports taken
+       out of the intake gate's enable and with a sleep after 8 quiet cycles.
+   * - R22
+     - ``bist_en`` from the left edge into the intake gate, which sits near
+       the clock root, had 0.16 ns of slack after the tree, because the
+       gate's early clock comes out of the 3.4 ns input budget.
+     - moderate
+     - ``bist_en`` leaves the intake gate's enable. The ready flops run on
+       the ungated clock and clear at the first edge that samples it, and the
+       stages run from the next edge.
+     - sign-off ``slack`` in both modes at three corners; bench ``bist_pulse``
+       and ``idle_wake`` runs; ``make idle-lockstep``.
+   * - R23
+     - ``meas_valid`` and ``aid_valid`` still enter the intake gate straight
+       from the ports, with 0.28 ns of slack on routing estimates.
+     - moderate
+     - Kept, since a registered wake would miss the edge that takes the
+       first record. The gate is timed as a clock-gating check.
+     - sign-off ``slack``, run 023.
+   * - R24
+     - A sleep that comes too early misses the end of a pipeline: with 8
+       quiet cycles the results differ, with 28 they still match, the KAPPA
+       squarer's 26 cycles being the longest tail.
+     - moderate
+     - The block sleeps after 64 quiet cycles, 36 more than the longest tail.
+     - ``make idle-lockstep`` with its fault option; bench ``idle_wake`` run.
+   * - R25
+     - The specification's idle-state text named ``bist_en`` as a term of the
+       intake gate's enable, left out the ready flops and read tags from the
+       always-on flops, and left release 1.2's figures unfilled.
+     - minor
+     - Corrected in the specification, "Power and the idle state".
+     - reading.
