@@ -266,9 +266,11 @@ signoff: views check-final check-density fill-timing scan-shift xcheck equivalen
 wake-current:
 	python3 scripts/wake_current.py $(BUILD)/signoff/pfb/power/instances.tsv $(FINAL_DIR)/pfb.def
 
-# Power over the cadence case's epoch and wait windows
+# Power over the cadence case's epoch and wait windows. The epoch's goals
+# include the specification's bench and die figures, so its run measures them
+# too.
 power-windows:
-	signoff run signoff/pfb_epoch.toml -D build=$(BUILD) --only power,goals --out $(BUILD)/signoff/pfb_epoch
+	signoff run signoff/pfb_epoch.toml -D build=$(BUILD) --only bench,placement,power,goals --out $(BUILD)/signoff/pfb_epoch
 	signoff run signoff/pfb_wait.toml -D build=$(BUILD) --only power --out $(BUILD)/signoff/pfb_wait
 
 .PHONY: wake-current power-windows

@@ -68,7 +68,7 @@ export CTS_MAX_SKEW = 0.2
 export MACRO_CLOCK_LEAD = 1.0
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_MARGIN = 0.03
-export POWER_RECOVERY_MARGIN = 0.5
+export POWER_RECOVERY_MARGIN = 0.2
 export HOLD_MARGIN_SRAM = 0.1
 
 # Routing
