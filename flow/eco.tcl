@@ -79,12 +79,52 @@ puts "eco: $removed unloaded buffers and inverters removed"
 detailed_placement
 global_route -end_incremental -guide_file $out/pfb.guide
 puts "eco: [expr {[llength [$block getInsts]] - $count}] cells added"
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 
 # Routing of the changed nets
 detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+
+# Shorts between signal nets and antennas left by the router
+# The router can end on a short between two nets of the changed region, and
+# rerouted long nets can break antenna rules again. The shorted nets lose
+# their wires, diodes go where antennas remain, and the router runs once more.
+# The shorts at the notch's edge are the pins' own (integration notes) and
+# are left.
+proc signal_shorts {report} {
+    set nets {}
+    set text [read [set handle [open $report]]]
+    close $handle
+    foreach {all first second} [regexp -all -inline {srcs: net:(\S+) net:(\S+)} $text] {
+        lappend nets $first $second
+    }
+    lsort -unique $nets
+}
+set shorted [signal_shorts $out/drc.rpt]
 set antennas [check_antennas -report_file $out/antenna.rpt]
-puts "eco: $antennas antenna violations"
+puts "eco: [llength $shorted] nets in signal shorts, $antennas antenna violations"
+if {[llength $shorted] > 0 || $antennas > 0} {
+    foreach name $shorted {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name of a short"
+        }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    if {$antennas > 0} {
+        repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+    }
+    detailed_route -output_drc $out/drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -verbose 1
+    set shorted [signal_shorts $out/drc.rpt]
+    set antennas [check_antennas -report_file $out/antenna.rpt]
+    puts "eco: after the second route, [llength $shorted] nets in signal shorts, $antennas antenna violations"
+}
 check_placement
 
 write_db $out/pfb.odb
