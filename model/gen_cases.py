@@ -815,7 +815,8 @@ def idle_wake():
     record offered in the cycle in which bist_en rises must be taken at the
     next edge, where BIST loses it, so a block that takes it an edge late
     serves it and fails. Elsewhere the testbench sees only whether a record
-    is served, not at which edge it was taken.
+    is served, not at which edge it was taken. The case ends with a measured
+    burst after a compute reset that cut records waiting for a slot.
     """
     case = Case("idle_wake", 11, "every kind of port event at and around the 64th quiet cycle after a drained "
                                  "epoch, and long after it")
@@ -901,6 +902,24 @@ def idle_wake():
         case.idle(RESULT_LATENCY + wait)
         case.ready_mode(100)
         case.command(DRAIN)
+
+    # The reset comes while both slots are busy and the next record of every
+    # lane has waited at its queue head for longer than the slot time-out. A
+    # block whose head timers keep that count through the reset (a gated
+    # timer with no reset does) starts the first record of the burst alone
+    # and the next in the other slot, so the rest wait for a slot to retire.
+    # Its window then exceeds the schedule model's bound by about 400 cycles.
+    # The RTL takes 1,071 cycles against a bound of 1,114.
+    case.comment("compute reset while records wait for a free slot, then a measured burst of eight")
+    case.quiet()
+    case.discard(True)
+    case.epoch([channel() for _ in range(16)])
+    case.idle(200)
+    case.command(COMPUTE_RESET, 10)
+    case.pfb.compute_reset()
+    case.discard(False)
+    case.quiet()
+    case.epoch([channel() for _ in range(8)], measured=True)
 
     case.quiet(STATUS_CYCLES)
     for name in ("RESULTS", "UNAIDED", "CFG_LANDED", "Q_TAU"):
