@@ -640,6 +640,12 @@ around a BIST session. The accumulator's gate takes the registered valid bit
 of its stage, so no logic enters the one-cycle accumulate loop. The result
 port parks its read address on slice word 31, which no lane holds, between
 reads, so each lane loads its read data only when a read is presented.
+Every gate inside the units, at the macros and on the lane-pair and BIST
+registers is also open while its reset is asserted, so that the registers
+behind it take the reset and flush their power-up values in reset, as they do
+without gates. Without that term, simulations from random power-up values
+lost the first records, because a register behind a closed gate sees no
+clock edge and a reset that is already low at power-up gives no edge either.
 
 A macro is selected only in a cycle that accesses it, and its clock stops
 with its stage. Each macro's clock pins hang on a tap behind its own stage

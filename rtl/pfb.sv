@@ -104,8 +104,8 @@ module pfb
     end
   end
 
-  // BIST data registers take an edge only around a session: from the port's
-  // bist_en until the trail after it has run out.
+  // BIST data registers take an edge only around a session, from the port's
+  // bist_en until the trail after it has run out, and in reset.
   logic bist_data_enable;
   logic bist_data_clk;
 
@@ -175,7 +175,7 @@ module pfb
 
   assign bist_hold = bist_en_q | (bist_trail != '0);
   assign units_rst_n = compute_rst_n & (units_run | test_mode);
-  assign bist_data_enable = bist_en | bist_hold;
+  assign bist_data_enable = bist_en | bist_hold | ~compute_rst_n;
 
   // Idle control and the stage clocks
   logic quiet;
@@ -611,7 +611,7 @@ module pfb
 
   pfb_clock_gate u_read_gate (
     .clk(common_clk),
-    .enable(seq_rd_valid),
+    .enable(seq_rd_valid | ~units_rst_n),
     .scan_en(scan_en),
     .gclk(read_clk)
   );
@@ -621,7 +621,7 @@ module pfb
 
     pfb_clock_gate u_op_gate (
       .clk(common_clk),
-      .enable(seq_op_valid),
+      .enable(seq_op_valid | ~units_rst_n),
       .scan_en(scan_en),
       .gclk(op_clk)
     );

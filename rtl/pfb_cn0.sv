@@ -99,7 +99,7 @@ module pfb_cn0 #(parameter int LANES = 4) (
 
   pfb_clock_gate u_pipeline_gate (
     .clk(clk),
-    .enable(busy),
+    .enable(busy | ~rst_n),
     .scan_en(scan_en),
     .gclk(pipeline_clk)
   );
@@ -132,7 +132,7 @@ module pfb_cn0 #(parameter int LANES = 4) (
 
   pfb_clock_gate u_pairs_gate (
     .clk(clk),
-    .enable(take || squaring),
+    .enable((take || squaring) | ~rst_n),
     .scan_en(scan_en),
     .gclk(pairs_clk)
   );
@@ -155,7 +155,7 @@ module pfb_cn0 #(parameter int LANES = 4) (
 
   pfb_clock_gate u_fresh_gate (
     .clk(clk),
-    .enable(take),
+    .enable(take | ~rst_n),
     .scan_en(scan_en),
     .gclk(fresh_clk)
   );
@@ -323,21 +323,21 @@ module pfb_cn0 #(parameter int LANES = 4) (
 
     pfb_clock_gate u_average_gate (
       .clk(clk),
-      .enable(average_write),
+      .enable(average_write | ~rst_n),
       .scan_en(scan_en),
       .gclk(average_clk)
     );
 
     pfb_clock_gate u_noise_gate (
       .clk(clk),
-      .enable(noise_write),
+      .enable(noise_write | ~rst_n),
       .scan_en(scan_en),
       .gclk(noise_clk)
     );
 
     pfb_clock_gate u_code_gate (
       .clk(clk),
-      .enable(code_write),
+      .enable(code_write | ~rst_n),
       .scan_en(scan_en),
       .gclk(code_clk)
     );

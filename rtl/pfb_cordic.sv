@@ -85,7 +85,7 @@ module pfb_cordic (
 
   pfb_clock_gate u_datapath_gate (
     .clk(clk),
-    .enable(start | busy),
+    .enable((start | busy) | ~rst_n),
     .scan_en(scan_en),
     .gclk(datapath_clk)
   );

@@ -140,14 +140,14 @@ module pfb_intake
 
   pfb_clock_gate u_address_gate (
     .clk(clk),
-    .enable(seq_rd_valid | buffer_write),
+    .enable((seq_rd_valid | buffer_write) | ~rst_n),
     .scan_en(scan_en),
     .gclk(address_clk)
   );
 
   pfb_clock_gate u_data_gate (
     .clk(clk),
-    .enable(buffer_write),
+    .enable(buffer_write | ~rst_n),
     .scan_en(scan_en),
     .gclk(data_clk)
   );
@@ -186,21 +186,21 @@ module pfb_intake
 
   pfb_clock_gate u_meas_gate (
     .clk(clk),
-    .enable(meas_transfer),
+    .enable(meas_transfer | ~rst_n),
     .scan_en(scan_en),
     .gclk(meas_clk)
   );
 
   pfb_clock_gate u_aid_gate (
     .clk(clk),
-    .enable(aid_transfer),
+    .enable(aid_transfer | ~rst_n),
     .scan_en(scan_en),
     .gclk(aid_clk)
   );
 
   pfb_clock_gate u_second_gate (
     .clk(clk),
-    .enable(first_write),
+    .enable(first_write | ~rst_n),
     .scan_en(scan_en),
     .gclk(second_clk)
   );
@@ -283,7 +283,7 @@ module pfb_intake
 
   pfb_clock_gate u_pointer_gate (
     .clk(clk),
-    .enable(hold | first_write | second_write | (|pop)),
+    .enable((hold | first_write | second_write | (|pop)) | ~rst_n),
     .scan_en(scan_en),
     .gclk(pointer_clk)
   );
@@ -323,7 +323,7 @@ module pfb_intake
 
   pfb_clock_gate u_wait_gate (
     .clk(clk),
-    .enable(hold | (|pop) | waiting),
+    .enable((hold | (|pop) | waiting) | ~rst_n),
     .scan_en(scan_en),
     .gclk(wait_clk)
   );
@@ -351,7 +351,7 @@ module pfb_intake
 
     pfb_clock_gate u_gate (
       .clk(clk),
-      .enable(first_write & (meas_lane == 2'(l))),
+      .enable((first_write & (meas_lane == 2'(l))) | ~rst_n),
       .scan_en(scan_en),
       .gclk(queue_clk)
     );
@@ -385,7 +385,7 @@ module pfb_intake
 
   pfb_clock_gate u_flags_gate (
     .clk(clk),
-    .enable(hold | aid_clear | aid_write),
+    .enable((hold | aid_clear | aid_write) | ~rst_n),
     .scan_en(scan_en),
     .gclk(flags_clk)
   );
@@ -432,7 +432,7 @@ module pfb_intake
 
     pfb_clock_gate u_dropped_gate (
       .clk(clk),
-      .enable((meas_drop | aid_drop) & ~hold),
+      .enable(((meas_drop | aid_drop) & ~hold) | ~rst_n),
       .scan_en(scan_en),
       .gclk(dropped_clk)
     );

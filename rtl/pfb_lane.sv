@@ -97,7 +97,7 @@ module pfb_lane
 
   pfb_clock_gate u_issue_gate (
     .clk(clk),
-    .enable(op_valid),
+    .enable(op_valid | ~rst_n),
     .scan_en(scan_en),
     .gclk(issue_clk)
   );
@@ -115,7 +115,7 @@ module pfb_lane
   // The broadcast word is read only by operations that select it
   pfb_clock_gate u_bcast_gate (
     .clk(clk),
-    .enable(op_valid & (op.b == B_BCAST)),
+    .enable((op_valid & (op.b == B_BCAST)) | ~rst_n),
     .scan_en(scan_en),
     .gclk(bcast_clk)
   );
@@ -177,7 +177,7 @@ module pfb_lane
 
       pfb_clock_gate u_gate (
         .clk(clk),
-        .enable(write),
+        .enable(write | ~rst_n),
         .scan_en(scan_en),
         .gclk(word_clk)
       );
@@ -207,21 +207,21 @@ module pfb_lane
 
     pfb_clock_gate u_r_gate (
       .clk(clk),
-      .enable(r_write),
+      .enable(r_write | ~rst_n),
       .scan_en(scan_en),
       .gclk(r_clk)
     );
 
     pfb_clock_gate u_nu_gate (
       .clk(clk),
-      .enable(nu_here),
+      .enable(nu_here | ~rst_n),
       .scan_en(scan_en),
       .gclk(nu_clk)
     );
 
     pfb_clock_gate u_invs_gate (
       .clk(clk),
-      .enable(invs_write),
+      .enable(invs_write | ~rst_n),
       .scan_en(scan_en),
       .gclk(invs_clk)
     );
@@ -274,7 +274,7 @@ module pfb_lane
 
   pfb_clock_gate u_rdp_gate (
     .clk(clk),
-    .enable(rdp_addr != 5'(SLICE_WORDS)),
+    .enable((rdp_addr != 5'(SLICE_WORDS)) | ~rst_n),
     .scan_en(scan_en),
     .gclk(rdp_clk)
   );
@@ -308,7 +308,7 @@ module pfb_lane
 
   pfb_clock_gate u_read_gate (
     .clk(clk),
-    .enable(rd_valid | rd1_valid | rd2_valid),
+    .enable((rd_valid | rd1_valid | rd2_valid) | ~rst_n),
     .scan_en(scan_en),
     .gclk(read_clk)
   );
@@ -401,7 +401,7 @@ module pfb_lane
 
   pfb_clock_gate u_operand_gate (
     .clk(clk),
-    .enable(issue_valid),
+    .enable(issue_valid | ~rst_n),
     .scan_en(scan_en),
     .gclk(operand_clk)
   );
@@ -422,7 +422,7 @@ module pfb_lane
 
   pfb_clock_gate u_addend_gate (
     .clk(clk),
-    .enable(issue_valid & issue.first),
+    .enable((issue_valid & issue.first) | ~rst_n),
     .scan_en(scan_en),
     .gclk(addend_clk)
   );
@@ -468,14 +468,14 @@ module pfb_lane
 
   pfb_clock_gate u_addend_2_gate (
     .clk(clk),
-    .enable(valid_pipe[1] & first_pipe[1]),
+    .enable((valid_pipe[1] & first_pipe[1]) | ~rst_n),
     .scan_en(scan_en),
     .gclk(addend_2_clk)
   );
 
   pfb_clock_gate u_addend_3_gate (
     .clk(clk),
-    .enable(valid_pipe[2] & first_pipe[2]),
+    .enable((valid_pipe[2] & first_pipe[2]) | ~rst_n),
     .scan_en(scan_en),
     .gclk(addend_3_clk)
   );
@@ -497,7 +497,7 @@ module pfb_lane
 
     pfb_clock_gate u_gate (
       .clk(clk),
-      .enable(tail_load[k]),
+      .enable(tail_load[k] | ~rst_n),
       .scan_en(scan_en),
       .gclk(tail_clk)
     );
@@ -528,7 +528,7 @@ module pfb_lane
 
   pfb_clock_gate u_multiplier_gate (
     .clk(clk),
-    .enable(valid_pipe[1] | valid_pipe[2]),
+    .enable((valid_pipe[1] | valid_pipe[2]) | ~rst_n),
     .scan_en(scan_en),
     .gclk(multiplier_clk)
   );
@@ -555,7 +555,7 @@ module pfb_lane
 
   pfb_clock_gate u_acc_gate (
     .clk(clk),
-    .enable(valid_pipe[3]),
+    .enable(valid_pipe[3] | ~rst_n),
     .scan_en(scan_en),
     .gclk(acc_clk)
   );
@@ -604,7 +604,7 @@ module pfb_lane
 
   pfb_clock_gate u_result_gate (
     .clk(clk),
-    .enable(result_load),
+    .enable(result_load | ~rst_n),
     .scan_en(scan_en),
     .gclk(result_clk)
   );
@@ -653,7 +653,7 @@ module pfb_lane
 
   pfb_clock_gate u_pair_gate (
     .clk(clk),
-    .enable(wb_valid & (wb_wbank == BW_LATCH_LO)),
+    .enable((wb_valid & (wb_wbank == BW_LATCH_LO)) | ~rst_n),
     .scan_en(scan_en),
     .gclk(pair_clk)
   );
@@ -694,14 +694,14 @@ module pfb_lane
 
   pfb_clock_gate u_address_gate (
     .clk(clk),
-    .enable(bank_write | bank_read),
+    .enable((bank_write | bank_read) | ~rst_n),
     .scan_en(scan_en),
     .gclk(address_clk)
   );
 
   pfb_clock_gate u_data_gate (
     .clk(clk),
-    .enable(bank_write),
+    .enable(bank_write | ~rst_n),
     .scan_en(scan_en),
     .gclk(data_clk)
   );

@@ -383,7 +383,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_stage1_gate (
     .clk(clk),
-    .enable(row_emit),
+    .enable(row_emit | ~rst_n),
     .scan_en(scan_en),
     .gclk(stage1_clk)
   );
@@ -484,7 +484,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_lin_gate (
     .clk(clk),
-    .enable(lin_start | lin_busy),
+    .enable((lin_start | lin_busy) | ~rst_n),
     .scan_en(scan_en),
     .gclk(lin_clk)
   );
@@ -571,7 +571,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_tag_gate (
     .clk(clk),
-    .enable(tag_run),
+    .enable(tag_run | ~rst_n),
     .scan_en(scan_en),
     .gclk(tag_clk)
   );
@@ -594,7 +594,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_operand_gate (
     .clk(clk),
-    .enable(issue_any),
+    .enable(issue_any | ~rst_n),
     .scan_en(scan_en),
     .gclk(operand_clk)
   );
@@ -606,7 +606,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_multiplier_gate (
     .clk(clk),
-    .enable(tag[1].valid | tag[2].valid),
+    .enable((tag[1].valid | tag[2].valid) | ~rst_n),
     .scan_en(scan_en),
     .gclk(multiplier_clk)
   );
@@ -621,7 +621,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_round_gate (
     .clk(clk),
-    .enable(tag[3].valid),
+    .enable(tag[3].valid | ~rst_n),
     .scan_en(scan_en),
     .gclk(round_clk)
   );
@@ -685,7 +685,7 @@ module pfb_model #(parameter int LANES = 4) (
 
   pfb_clock_gate u_slot_value_gate (
     .clk(clk),
-    .enable(tag[4].valid && !tag[4].row),
+    .enable((tag[4].valid && !tag[4].row) | ~rst_n),
     .scan_en(scan_en),
     .gclk(slot_value_clk)
   );
@@ -789,7 +789,7 @@ module pfb_model #(parameter int LANES = 4) (
 
       pfb_clock_gate u_tau_gate (
         .clk(clk),
-        .enable(capture_here[c] && cap_wa == 5'd1),
+        .enable((capture_here[c] && cap_wa == 5'd1) | ~rst_n),
         .scan_en(scan_en),
         .gclk(tau_clk)
       );
@@ -822,7 +822,7 @@ module pfb_model #(parameter int LANES = 4) (
 
         pfb_clock_gate u_slot_gate (
           .clk(clk),
-          .enable(captured || written || rotated),
+          .enable((captured || written || rotated) | ~rst_n),
           .scan_en(scan_en),
           .gclk(slot_clk)
         );
@@ -891,7 +891,7 @@ module pfb_model #(parameter int LANES = 4) (
 
     pfb_clock_gate u_row_data_gate (
       .clk(clk),
-      .enable(row_result && tag[4].lane == LANE_BITS'(l)),
+      .enable((row_result && tag[4].lane == LANE_BITS'(l)) | ~rst_n),
       .scan_en(scan_en),
       .gclk(row_data_clk)
     );

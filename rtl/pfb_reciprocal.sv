@@ -105,7 +105,7 @@ module pfb_reciprocal #(parameter int LANES = 4) (
 
     pfb_clock_gate u_control_gate (
       .clk(clk),
-      .enable(start | normalize | issuing | (|tag_valid)),
+      .enable((start | normalize | issuing | (|tag_valid)) | ~rst_n),
       .scan_en(scan_en),
       .gclk(control_clk)
     );
@@ -205,7 +205,7 @@ module pfb_reciprocal #(parameter int LANES = 4) (
 
     pfb_clock_gate u_operand_gate (
       .clk(clk),
-      .enable(issue),
+      .enable(issue | ~rst_n),
       .scan_en(scan_en),
       .gclk(operand_clk)
     );
@@ -222,7 +222,7 @@ module pfb_reciprocal #(parameter int LANES = 4) (
 
     pfb_clock_gate u_multiplier_gate (
       .clk(clk),
-      .enable(tag_valid[1] | tag_valid[2]),
+      .enable((tag_valid[1] | tag_valid[2]) | ~rst_n),
       .scan_en(scan_en),
       .gclk(multiplier_clk)
     );
@@ -258,21 +258,21 @@ module pfb_reciprocal #(parameter int LANES = 4) (
 
       pfb_clock_gate u_mantissa_gate (
         .clk(clk),
-        .enable(mantissa_write),
+        .enable(mantissa_write | ~rst_n),
         .scan_en(scan_en),
         .gclk(mantissa_clk)
       );
 
       pfb_clock_gate u_estimate_gate (
         .clk(clk),
-        .enable(estimate_write),
+        .enable(estimate_write | ~rst_n),
         .scan_en(scan_en),
         .gclk(estimate_clk)
       );
 
       pfb_clock_gate u_scaled_gate (
         .clk(clk),
-        .enable(scaled_write),
+        .enable(scaled_write | ~rst_n),
         .scan_en(scan_en),
         .gclk(scaled_clk)
       );

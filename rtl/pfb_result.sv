@@ -63,7 +63,7 @@ module pfb_result
 
     pfb_clock_gate u_gate (
       .clk(clk),
-      .enable(cn0_valid & (cn0_ctx == 1'(c))),
+      .enable((cn0_valid & (cn0_ctx == 1'(c))) | ~rst_n),
       .scan_en(scan_en),
       .gclk(code_clk)
     );
@@ -225,7 +225,7 @@ module pfb_result
 
   pfb_clock_gate u_work_gate (
     .clk(clk),
-    .enable(take),
+    .enable(take | ~rst_n),
     .scan_en(scan_en),
     .gclk(work_clk)
   );
@@ -251,7 +251,7 @@ module pfb_result
 
   pfb_clock_gate u_gate (
     .clk(clk),
-    .enable(gate_enable),
+    .enable(gate_enable | ~rst_n),
     .scan_en(scan_en),
     .gclk(result_clk)
   );

@@ -599,7 +599,7 @@ module pfb_sequencer
 
   pfb_clock_gate u_square_gate (
     .clk(clk),
-    .enable((square_phase != SQUARE_IDLE) | (kappa_seen != cfg.kappa)),
+    .enable(((square_phase != SQUARE_IDLE) | (kappa_seen != cfg.kappa)) | ~rst_n),
     .scan_en(scan_en),
     .gclk(square_clk)
   );
@@ -716,7 +716,7 @@ module pfb_sequencer
 
   pfb_clock_gate u_channel_gate (
     .clk(clk),
-    .enable(hold | restart_valid | retire_take),
+    .enable((hold | restart_valid | retire_take) | ~rst_n),
     .scan_en(scan_en),
     .gclk(channel_clk)
   );
@@ -866,21 +866,21 @@ module pfb_sequencer
 
   pfb_clock_gate u_buffer_tag_gate (
     .clk(clk),
-    .enable(buffer_tag_run),
+    .enable(buffer_tag_run | ~rst_n),
     .scan_en(scan_en),
     .gclk(buffer_tag_clk)
   );
 
   pfb_clock_gate u_state_tag_gate (
     .clk(clk),
-    .enable(state_tag_run),
+    .enable(state_tag_run | ~rst_n),
     .scan_en(scan_en),
     .gclk(state_tag_clk)
   );
 
   pfb_clock_gate u_noise_tag_gate (
     .clk(clk),
-    .enable(noise_tag_run),
+    .enable(noise_tag_run | ~rst_n),
     .scan_en(scan_en),
     .gclk(noise_tag_clk)
   );
@@ -942,42 +942,42 @@ module pfb_sequencer
 
     pfb_clock_gate u_sums_high_gate (
       .clk(clk),
-      .enable((buffer_here & (buffer_tag[3].phase == 2'd0)) | sums_clear),
+      .enable(((buffer_here & (buffer_tag[3].phase == 2'd0)) | sums_clear) | ~rst_n),
       .scan_en(scan_en),
       .gclk(sums_high_clk)
     );
 
     pfb_clock_gate u_sums_low_gate (
       .clk(clk),
-      .enable((buffer_here & (buffer_tag[3].phase == 2'd1)) | sums_clear),
+      .enable(((buffer_here & (buffer_tag[3].phase == 2'd1)) | sums_clear) | ~rst_n),
       .scan_en(scan_en),
       .gclk(sums_low_clk)
     );
 
     pfb_clock_gate u_aid_gate (
       .clk(clk),
-      .enable(buffer_here & buffer_tag[3].phase[1]),
+      .enable((buffer_here & buffer_tag[3].phase[1]) | ~rst_n),
       .scan_en(scan_en),
       .gclk(aid_clk)
     );
 
     pfb_clock_gate u_state_high_gate (
       .clk(clk),
-      .enable(state_here & (state_tag[2].phase == 2'd0)),
+      .enable((state_here & (state_tag[2].phase == 2'd0)) | ~rst_n),
       .scan_en(scan_en),
       .gclk(state_high_clk)
     );
 
     pfb_clock_gate u_state_low_gate (
       .clk(clk),
-      .enable(state_here & (state_tag[2].phase != 2'd0)),
+      .enable((state_here & (state_tag[2].phase != 2'd0)) | ~rst_n),
       .scan_en(scan_en),
       .gclk(state_low_clk)
     );
 
     pfb_clock_gate u_noise_gate (
       .clk(clk),
-      .enable(noise_all | noise_here | noise_clear),
+      .enable((noise_all | noise_here | noise_clear) | ~rst_n),
       .scan_en(scan_en),
       .gclk(noise_clk)
     );
@@ -1088,7 +1088,7 @@ module pfb_sequencer
 
   pfb_clock_gate u_stage_gate (
     .clk(clk),
-    .enable(fetch_go),
+    .enable(fetch_go | ~rst_n),
     .scan_en(scan_en),
     .gclk(stage_clk)
   );
@@ -1197,28 +1197,28 @@ module pfb_sequencer
 
   pfb_clock_gate u_state_address_gate (
     .clk(clk),
-    .enable(want_state | state_wr_valid),
+    .enable((want_state | state_wr_valid) | ~rst_n),
     .scan_en(scan_en),
     .gclk(state_address_clk)
   );
 
   pfb_clock_gate u_state_data_gate (
     .clk(clk),
-    .enable(state_write),
+    .enable(state_write | ~rst_n),
     .scan_en(scan_en),
     .gclk(state_data_clk)
   );
 
   pfb_clock_gate u_noise_address_gate (
     .clk(clk),
-    .enable(want_noise | noise_write),
+    .enable((want_noise | noise_write) | ~rst_n),
     .scan_en(scan_en),
     .gclk(noise_address_clk)
   );
 
   pfb_clock_gate u_noise_data_gate (
     .clk(clk),
-    .enable(noise_bank_write),
+    .enable(noise_bank_write | ~rst_n),
     .scan_en(scan_en),
     .gclk(noise_data_clk)
   );
@@ -1341,7 +1341,7 @@ module pfb_sequencer
 
   pfb_clock_gate u_load_gate (
     .clk(clk),
-    .enable(load_write),
+    .enable(load_write | ~rst_n),
     .scan_en(scan_en),
     .gclk(load_clk)
   );
@@ -1685,7 +1685,7 @@ module pfb_sequencer
 
     pfb_clock_gate u_record_gate (
       .clk(clk),
-      .enable(load_go & (fetch_ctx == 1'(c))),
+      .enable((load_go & (fetch_ctx == 1'(c))) | ~rst_n),
       .scan_en(scan_en),
       .gclk(record_clk)
     );
@@ -1784,7 +1784,7 @@ module pfb_sequencer
 
   pfb_clock_gate u_op_gate (
     .clk(clk),
-    .enable(p2_valid),
+    .enable(p2_valid | ~rst_n),
     .scan_en(scan_en),
     .gclk(op_clk)
   );
@@ -1895,7 +1895,7 @@ module pfb_sequencer
   for (genvar i = 0; i < 5; i++) begin : g_count
     pfb_clock_gate u_gate (
       .clk(clk),
-      .enable(count_step[i]),
+      .enable(count_step[i] | ~rst_n),
       .scan_en(scan_en),
       .gclk(count_clk[i])
     );

@@ -68,7 +68,7 @@ module pfb_sram_256x64 (
 
   pfb_clock_gate u_bist_gate (
     .clk(clk),
-    .enable(bist_en),
+    .enable(bist_en | ~rst_n),
     .scan_en(scan_en),
     .gclk(bist_data_clk)
   );
@@ -125,7 +125,7 @@ module pfb_sram_256x64 (
 
   pfb_clock_gate u_read_gate (
     .clk(clk),
-    .enable(read_done),
+    .enable(read_done | ~rst_n),
     .scan_en(scan_en),
     .gclk(read_clk)
   );
