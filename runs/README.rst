@@ -10,7 +10,8 @@ reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
 flow's own; runs 006, 008, 012, 013 and 016 to 020 are sign-off's (the ECO's
 configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
-grounded metal. The DRC count of runs 010, 012 and 013 is the kit's density
+grounded metal. Run 022's timing is the flow's final report and its power
+sign-off's. The DRC count of runs 010, 012 and 013 is the kit's density
 items, all of them windows over the notch or TopMetal2 (see run 010); the
 main rules are clean. From run 016 the kit's density deck is left to the chip
 level. Area is that of the synthesized cells up to run 011 and of the placed
@@ -39,4 +40,5 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 018   2026-12-22  c03b906   ECO SIGNOFF PASS   +0.091    0         +0.063   0         0      2,273,685   018_release_1_2.rst
 019   2026-12-22  c03b906   ECO release PASS   +0.091    0         +0.063   0         0      2,273,685   019_release_1_2_bars.rst
 020   2026-12-22  c03b906   power, 3 windows   n/a       n/a       n/a      n/a       n/a    2,273,685   020_power_baseline.rst
+022   2026-12-22  fcd638e   power, 3 windows   +0.115    0         +0.097   n/a       n/a    2,231,041   022_power_design.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
