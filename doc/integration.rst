@@ -258,9 +258,59 @@ A request presented at clock edge n reaches the macro at edge n+2, and read
 data appears on ``bist_dout`` after edge n+5 and holds until the next read.
 A request may be presented every cycle. The interface specification gives
 the entry and exit of BIST mode. Release 1.1 requires BIST sessions of at
-least four cycles. Release 1.2 serves a ``bist_en`` pulse of any length,
-one cycle included: its ready and valid flops take ``bist_en`` straight from
-the port, so they fall at the first edge that samples it high.
+least four cycles. Releases 1.2 and 2.0 serve a ``bist_en`` pulse of any
+length, one cycle included: the ready and valid flops take ``bist_en``
+straight from the port, so they fall at the first edge that samples it high.
+A tester should leave the block at least four cycles after ``bist_en`` rises
+before the first request, as the interface specification asks, which also
+covers the idle state's wake-up.
+
+Power and the idle state
+========================
+
+The block computes for about 14,200 cycles after each dump and then waits
+for the next, one code epoch of 147,312 cycles after the last. After 64
+quiet cycles it stops the clock of its four compute stages at the root of
+its ``clk`` tree, and a record or an aiding record wakes it in the same
+cycle, so nothing at the ports tells the idle state apart (specification,
+"Power and the idle state"). The chip needs nothing for it: no signal, no
+second supply, no change to the clocks. ``clk`` must keep running, since the
+block wakes from its ports on that clock.
+
+Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
+the final netlist with extracted parasitics (run 022):
+
+=============================  ==========  ==========  ==========
+window                         power       clock       sequential
+=============================  ==========  ==========  ==========
+busy, dump to last result      69.1 mW     17.1 mW     27.7 mW
+wait, last result to dump      1.39 mW     0.91 mW     0.47 mW
+epoch average                  7.45 mW     2.46 mW     3.35 mW
+=============================  ==========  ==========  ==========
+
+Leakage is 0.03 mW. An epoch takes about 7.5 uJ.
+
+The IR check takes the busy figure, the highest the block draws.
+
+A wake-up starts the stages one edge apart, so the supply current rises in
+steps. Taking each stage at its share of the busy power, the steps are:
+
+=====  =========================  ===============  =======
+edge   stage that starts          current          total
+=====  =========================  ===============  =======
+n      intake                     0.8 mA           0.8 mA
+n+1    sequencer                  3.9 mA           4.7 mA
+n+2    result, model unit,        8.9 mA           13.6 mA
+       reciprocal, C/N0
+n+3    lanes                      37.2 mA          50.7 mA
+=====  =========================  ===============  =======
+
+Edge n is the one that takes the first record. The clock tree to the stage
+gates and the always-on logic draw about 1.2 mA throughout.
+
+The chip's grid and decoupling should carry the largest step at one edge
+without the block's rail falling by more than its IR share. A wake by
+``bist_en`` starts all four stages at the same edge.
 
 Supplies and IR drop
 ====================
