@@ -165,7 +165,10 @@ address  name            type   reset       meaning
 Writable fields are 24 bits (Q2.21) unless shown narrower; the unused upper
 bits read 0. Status counters are 32 bits, wrap, and are cleared by a compute
 reset. They are copied across continually and lag the compute domain by at
-most 64 ``cfg_clk`` cycles.
+most 64 ``cfg_clk`` cycles. Between epochs the block sleeps (specification,
+"Power and the idle state"); its counters do not change then, and the copy
+pauses once it holds their last values. Nothing else at the ports differs
+while the block sleeps.
 
 Resets
 ======
