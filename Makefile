@@ -257,7 +257,7 @@ SIGNOFF_FLAGS ?=
 
 # The cadence case's epoch and wait windows follow, measured by the power
 # check on the same build, each in a folder of its own.
-signoff: views check-final check-density fill-timing scan-shift xcheck equivalence-units
+signoff: views check-final check-density fill-timing scan-shift xcheck idle-lockstep equivalence-units
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) wake-current power-windows
 
@@ -286,6 +286,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) xcheck
+	$(MAKE) idle-lockstep
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(PLACE_DIR) $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(FINAL_DIR) $(EQ_DIR) $(FILL_TIMING_OUT)
@@ -316,4 +317,15 @@ KIT_MODELS = $(foreach macro,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bis
 xcheck: $(RTL_FILES) tb/xcheck_tb.sv
 	$(call xcheck,$(KIT_MODELS))
 
-.PHONY: scan-shift xcheck equivalence-units
+# Every output of the RTL, before every edge of either clock, against a copy
+# whose four stage gates never close. A longer run takes LOCKSTEP_CYCLES (each
+# run's compute cycles) or LOCKSTEP_SEEDS on the command line.
+LOCKSTEP_DIR ?= $(BUILD)/idle_lockstep
+LOCKSTEP_CYCLES ?= 400000
+LOCKSTEP_SEEDS ?= 1 2 3 4
+
+idle-lockstep: $(RTL_FILES) tb/idle_lockstep_tb.sv tb/cells_lockstep.sv scripts/idle_lockstep.py
+	python3 scripts/idle_lockstep.py --out $(LOCKSTEP_DIR) --cycles $(LOCKSTEP_CYCLES) --seeds $(LOCKSTEP_SEEDS) \
+		--jobs $(THREADS)
+
+.PHONY: scan-shift xcheck idle-lockstep equivalence-units
