@@ -97,8 +97,6 @@ module idle_lockstep_tb #(
   longint events [10];
 
   // Compare every output
-  // The compare runs 1 ps before each rising edge. Every input changes on an
-  // even picosecond and every edge lies on one, so nothing moves under it.
   task automatic report(string name, logic [127:0] gated, logic [127:0] open);
     $display("idle_lockstep_tb: MISMATCH   %s %0h, open copy %0h", name, gated, open);
   endtask
@@ -128,7 +126,9 @@ module idle_lockstep_tb #(
     end
   endtask
 
-  // Clocks
+  // Clocks. The compare runs 1 ps before each rising edge. Every input
+  // changes on an even picosecond and every edge lies on one, so nothing
+  // moves under it.
   always begin
     #(CLK_HALF - 1);
     compare("clk");
