@@ -39,4 +39,5 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 018   2026-12-22  c03b906   ECO SIGNOFF PASS   +0.091    0         +0.063   0         0      2,273,685   018_release_1_2.rst
 019   2026-12-22  c03b906   ECO release PASS   +0.091    0         +0.063   0         0      2,273,685   019_release_1_2_bars.rst
 020   2026-12-22  c03b906   power, 3 windows   n/a       n/a       n/a      n/a       n/a    2,273,685   020_power_baseline.rst
+021   2026-12-22  a1b5106   idle lockstep      n/a       n/a       n/a      n/a       n/a    n/a         021_idle_lockstep.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
