@@ -14,8 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 PDK_ROOT = os.environ.get("PDK_ROOT", "/opt/pdk")
 SRAM_MODELS = os.path.join(PDK_ROOT, "ihp-sg13g2/libs.ref/sg13g2_sram/verilog")
-SRAM_FILES = ["RM_IHPSG13_1P_core_behavioral_bm_bist.v", "RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-              "RM_IHPSG13_1P_256x48_c2_bm_bist.v"]
+SRAM_CORE = "RM_IHPSG13_1P_core_behavioral_bm_bist"
 SUFFIX = "_open"
 STAGE_ENABLES = ["intake_enable", "sequencer_enable", "common_enable", "lane_enable"]
 KINDS = ["random", "directed"]
@@ -114,13 +113,13 @@ def main():
     start = time.time()
 
     # Design and reference copies
-    design_files = json.load(open(os.path.join(ROOT, "design.json")))["files"]
+    setup = json.load(open(os.path.join(ROOT, "design.json")))
     try:
-        design, reference = write_copies(design_files, os.path.abspath(args.out), args.fault)
+        design, reference = write_copies(setup["files"], os.path.abspath(args.out), args.fault)
     except CopyError as error:
         print(f"idle_lockstep: FAIL {error}")
         return 1
-    models = [os.path.join(SRAM_MODELS, name) for name in SRAM_FILES]
+    models = [os.path.join(SRAM_MODELS, f"{name}.v") for name in [SRAM_CORE] + setup["macros"]]
     missing = [path for path in models if not os.path.exists(path)]
     if missing:
         print(f"idle_lockstep: FAIL no SRAM model {missing[0]}")
