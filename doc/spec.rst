@@ -616,7 +616,10 @@ compute reset leaves the block awake. Nothing at the ports, in timing or
 value, differs from an awake block, except that the status counters' copy
 pauses while the block sleeps (the counters do not change then), so a read
 can return a copy from another round of the handshake than an awake block's,
-inside the lag that the interface specification allows.
+inside the lag that the interface specification allows. ``make
+idle-lockstep`` holds the RTL to this: it runs it beside a copy whose stage
+gates never close, on random and directed traffic, and compares every output
+before every edge of both clocks (run 021).
 
 What stays on is the ``clk`` tree from the root to the four stage gates and
 to 52 flops on the plain clock: the reset synchronizers, the BIST entry,
