@@ -264,6 +264,20 @@ class Cut:
                     return False
         return True
 
+    def border_gate(self, net):
+        index = self.driver[net][0]
+        cell, _, connections = self.cells[index]
+        if not self.logic[cell]:
+            return False
+        for pin, nets in connections.items():
+            if self.directions[cell][pin] == "output":
+                continue
+            for source in nets:
+                driver = self.driver.get(source)
+                if driver and driver[0] in self.members:
+                    return False
+        return True
+
     def registers(self):
         return sorted(re.sub(r"\$.*$", "", self.cells[index][1]) for index in self.members
                       if not self.logic[self.cells[index][0]])
@@ -283,7 +297,10 @@ class Cut:
             found = sorted(0 if bit is None else bit for base, bit in outputs.values() if base == name)
             if found != list(range(width)):
                 sys.exit(f"equivalence_unit: output register {name} has bits {found}, not 0 to {width - 1}")
-        stray = sorted(self.outgoing - set(outputs))
+        # Layout repair may give a gate of the unit, whose inputs all come
+        # from outside it, readers outside too. Such a gate is border logic
+        # under the unit's name, and what else reads it is no output.
+        stray = sorted(net for net in self.outgoing - set(outputs) if not self.border_gate(net))
         if stray:
             sys.exit(f"equivalence_unit: {len(stray)} nets leave the unit from no output register, first {stray[0]}")
         return outputs
