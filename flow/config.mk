@@ -64,6 +64,7 @@ export ACCUMULATOR_PATTERN = ^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.acc\\?\[
 
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 80
 export CTS_MAX_SKEW = 0.2
 export MACRO_CLOCK_LEAD = 1.0
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8

@@ -62,8 +62,11 @@ foreach inst $macros {
 
 # Trees
 # Leaves drive at most eight pins, the kit's fanout limit, which binds
-# clock nets too.
-clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
+# clock nets too. A leaf's sinks lie within CTS_CLUSTER_DIAMETER, so that no
+# leaf net reaches around the notch's inner corner, where the wire's way is
+# far longer than the span that the tree builder sees.
+clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_taps.tcl
