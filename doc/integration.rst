@@ -8,14 +8,12 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 1.2 (commit c03b906, run 018) is the one to
-integrate: release 1.1's layout with four cells of a functional ECO on the
-BIST entry, and the same outline, pins, placement, clock tree and views
-apart from those cells and their nets. Figures come from run 012, ``make
-signoff`` on a clean checkout of commit 220929d, whose routed layout
-releases 1.1 and 1.2 keep (the final DEF of release 1.1 is byte for byte
-the same), unless a row names another run. Run 009 gives the commands
-behind the views and their checks.
+ports and registers). Release 2.0 (commit 09ce286, run 023) is the one to
+integrate. It has the outline, pins, ports, supplies and feed points of
+releases 1.0 to 1.2 and a new layout inside them, with the idle state and
+clock gates that lower its power. Figures come from run 023, ``make
+signoff`` on a clean checkout of that commit, unless a row names another
+run. Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
 ================
@@ -52,14 +50,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 012 found exactly
+holds this for every datatype, fill included, and in run 023 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 012 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 023 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -95,7 +93,7 @@ constraints, shift     ``views/pfb_shift.sdc``  OpenSTA   as above, 40 ns clocks
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model takes the slow corner's
 clock-to-output times. The models carry no derate, so the top level puts its
-own 5% on their arcs. The read-back of run 012 gave these figures:
+own 5% on their arcs. The read-back of run 023 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -105,15 +103,15 @@ abstract against the netlist           636 pins on 634 ports and two supplies, 1
                                        TopMetal1 85.8%, TopMetal2 free
 pins reachable at their edge           129 ``meas_``, 66 ``aid_``, 439 others
 parasitics                             every driver annotated at both corners
-worst slack, func, slow / fast         setup +0.053 / +2.155 ns, hold +0.220 / +0.075 ns
-worst slack, shift, slow / fast        setup +16.747 / +18.593 ns, hold +0.214 / +0.066 ns
-``clk`` to ``res_valid``, slow / fast  model 3.770 / 1.578 ns, netlist 3.768 / 1.577 ns
-GDS                                    top cell ``pfb``, 354 cell definitions, box equal
+worst slack, func, slow / fast         setup +0.066 / +2.034 ns, hold +0.239 / +0.074 ns
+worst slack, shift, slow / fast        setup +16.800 / +18.538 ns, hold +0.207 / +0.049 ns
+``clk`` to ``res_valid``, slow / fast  model 4.257 / 1.631 ns, netlist 4.255 / 1.630 ns
+GDS                                    top cell ``pfb``, 352 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
 
-The netlist's slow setup slack reads 49 ps lower here than in sign-off
-(+0.102 ns in run 012). The views' parasitics come from the layout flow's
+The netlist's slow setup slack reads 59 ps lower here than in sign-off
+(+0.125 ns in run 023). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
 
@@ -125,34 +123,31 @@ Accumulate report
 accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
 5% derates and 200 ps setup uncertainty from the SDC), and lists the start
 and end points, arrival, required time, slack, the slack of the closed loop
-from the accumulator back into itself, and the path's main stages. Run 012
-(commit 220929d) gave:
+from the accumulator back into itself, and the path's main stages. Run 023
+gave:
 
 ::
 
     Accumulate paths at the slow corner: pfb_slow.spef, pfb.sdc in mode func, times in ns
 
     lane  startpoint                                            endpoint                                   arrival  required    slack  loop slack
-    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[31]$_DFFE_PP_/D         7.656     8.403    0.747       0.988
-    1     g_lane[1].u_lane.u_multiplier.product[0]$_DFF_P_/Q    g_lane[1].u_lane.acc[1]$_DFFE_PP_/D          7.600     8.436    0.836       0.873
-    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[14]$_DFFE_PP_/D         7.369     8.356    0.987       1.025
-    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[39]$_DFFE_PP_/D         7.711     8.420    0.709       1.177
+    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[7]$_DFF_P_/D            7.818     8.892    1.074       1.883
+    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[12]$_DFF_P_/D           7.827     8.936    1.109       1.708
+    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[24]$_DFF_P_/D           7.983     8.949    0.966       1.613
+    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[12]$_DFF_P_/D           8.076     9.005    0.929       1.425
 
     lane 0
-      launch clock latency 2.258, clock to Q 0.405
-      22 logic cells 3.717, 9 buffers and inverters 1.232, wires 0.044
-      slowest cell 0.304 at g_lane[0].u_lane._10550_ (sg13g2_or2_2)
-      capture clock latency 2.010, uncertainty 0.200, pessimism removed 0.127, setup 0.322
+      launch clock latency 2.922, clock to Q 0.420
+      17 logic cells 3.108, 7 buffers and inverters 1.348, wires 0.020
+      slowest cell 0.334 at g_lane[0].u_lane._09596_ (sg13g2_a221oi_1)
+      capture clock latency 2.524, uncertainty 0.200, pessimism removed 0.133, setup 0.353
 
-Most paths start at ``first_pipe[3]``, which selects the addend of all 48
-accumulator bits. Run 006 quoted 0.876, 0.968, 1.084 and 0.819 ns from the
-flow's final report, which then timed nominal parasitics. On the layout of
-run 006, with the slow SPEF set back to nominal capacitance, this generator
-gave 0.876, 0.969, 1.086 and 0.820 ns (run 009), so the two reports agree on
-the same parasitics, and the 12% of slow-corner capacitance costs the loops
-0.10 to 0.13 ns. The flow's final report now times corner parasitics too
-(run 008) and reads them within 2 ps (0.746, 0.835, 0.985 and 0.709 ns in
-run 012).
+Every path starts at ``first_pipe[3]``, which selects the addend of all 48
+accumulator bits. The accumulator's clock gate took the hold multiplexer out
+of the loop in release 2.0, so the loops gained 0.13 to 0.33 ns over release
+1.2 (0.747, 0.836, 0.987 and 0.709 ns in run 012). The generator and the
+flow's final report read the same parasitics alike (run 009), and both time
+the slow corner's capacitance (run 008).
 
 Clocks and resets
 =================
@@ -162,21 +157,26 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-012:
+023:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
 ===========  ======  ===========================  ==========================
-``clk``      slow    0.725 to 2.315               2.155
-``clk``      fast    0.342 to 1.089               0.918
-``cfg_clk``  slow    0.796 to 0.844               0.962
-``cfg_clk``  fast    0.332 to 0.373               0.401
+``clk``      slow    1.482 to 2.774               2.602
+``clk``      fast    0.633 to 1.267               1.094
+``cfg_clk``  slow    0.857 to 0.891               1.026
+``cfg_clk``  fast    0.370 to 0.397               0.430
 ===========  ======  ===========================  ==========================
 
 Each range runs from the earliest clock pin inside the block to the latest.
-The SRAMs' clock pins lead their channel registers by 1.01 to 1.27 ns at
-the slow corner and 0.42 to 0.52 ns at the fast one (run 008). The mean arrival is taken with the sign-off constraints, so
-it includes the 5% derates and the input driver on each clock port.
+The earliest ``clk`` pins are the stage gates' and the SRAMs' (the stage
+gates see the clock at about 0.33 ns, but the model's range counts register
+and macro pins). The SRAMs' clock pins lead their channel registers by 0.79
+to 1.06 ns at the slow corner and 0.33 to 0.46 ns at the fast one in the
+flow's report after the tree. The mean arrival is taken with the sign-off
+constraints, so it includes the 5% derates and the input driver on each
+clock port. It is about 0.45 ns later than in release 1.2, because the stage
+gates and the units' own gates add a level to most paths of the tree.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block, so they need no budget against either
@@ -204,7 +204,7 @@ register     ``reg_req``, ``reg_we``,        cfg_clk  9.0 ns  9.0 ns  ``u_regfil
              ``reg_ack``, ``reg_rdata``                               ``u_regfile.reg_ack``, ``reg_rdata``
 BIST         ``bist_*``                      clk      3.4 ns  3.4 ns  ``bist_*_q``, ``bist_dout``;
                                                                       ``bist_en`` also reaches the three
-                                                                      hold flops and, in release 1.2, the
+                                                                      hold flops and, since release 1.2, the
                                                                       ``meas_ready``, ``aid_ready`` and
                                                                       ``res_valid`` flops
 test         ``test_mode``, ``scan_en``,     clk      3.4 ns  3.4 ns  first and last flops of each chain
@@ -213,7 +213,12 @@ test         ``test_mode``, ``scan_en``,     clk      3.4 ns  3.4 ns  first and 
 
 Every ready output, ``res_valid``, ``res_last``, ``res_data``, ``reg_ack``,
 ``reg_rdata`` and ``bist_dout`` comes straight from a flop. ``meas_valid``
-and ``aid_valid`` also reach the intake's ready and full flags.
+and ``aid_valid`` also reach the intake's ready and full flags, the idle
+control, and the enable of the intake's stage gate, which wakes the block
+in the cycle that a record is offered. That gate sits near the root of the
+clock tree, so its clock comes about 2.3 ns ahead of the registers' mean,
+and the path from the pins to its enable is timed as a clock-gating check
+within the same input budget.
 
 Scan chains
 ===========
@@ -221,14 +226,15 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 012.
+run 023. Every clock gate's test enable is ``scan_en``, so every gate is
+open while the chains shift.
 
 ======  =================================  =========================  =====  ==================================
 chain   ports                              clock                      flops  lockup point
 ======  =================================  =========================  =====  ==================================
-0 to 5  ``scan_in[i]`` to ``scan_out[i]``  ``clk``                    2,618  none
-6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,613  none
-7       ``scan_in[7]`` to ``scan_out[7]``  ``clk``, then ``cfg_clk``  2,618  ``scan_lockup_7``, where the chain
+0 to 5  ``scan_in[i]`` to ``scan_out[i]``  ``clk``                    2,611  none
+6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,605  none
+7       ``scan_in[7]`` to ``scan_out[7]``  ``clk``, then ``cfg_clk``  2,611  ``scan_lockup_7``, where the chain
                                                                              passes from ``clk`` to ``cfg_clk``
 ======  =================================  =========================  =====  ==================================
 
@@ -278,17 +284,17 @@ second supply, no change to the clocks. ``clk`` must keep running, since the
 block wakes from its ports on that clock.
 
 Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
-the final netlist with extracted parasitics (run 022):
+the final netlist with extracted parasitics (run 023):
 
 =============================  ==========  ==========  ==========
 window                         power       clock       sequential
 =============================  ==========  ==========  ==========
-busy, dump to last result      69.1 mW     17.1 mW     27.7 mW
-wait, last result to dump      1.39 mW     0.91 mW     0.47 mW
-epoch average                  7.45 mW     2.46 mW     3.35 mW
+busy, dump to last result      69.4 mW     18.0 mW     27.9 mW
+wait, last result to dump      1.53 mW     1.05 mW     0.47 mW
+epoch average                  7.61 mW     2.68 mW     3.37 mW
 =============================  ==========  ==========  ==========
 
-Leakage is 0.03 mW. An epoch takes about 7.5 uJ.
+Leakage is 0.03 mW. An epoch takes about 7.6 uJ.
 
 The IR check takes the busy figure, the highest the block draws.
 
@@ -298,19 +304,19 @@ steps. Taking each stage at its share of the busy power, the steps are:
 =====  =========================  ===============  =======
 edge   stage that starts          current          total
 =====  =========================  ===============  =======
-n      intake                     0.8 mA           0.8 mA
+n      intake                     0.7 mA           0.7 mA
 n+1    sequencer                  3.9 mA           4.7 mA
-n+2    result, model unit,        8.9 mA           13.6 mA
+n+2    result, model unit,        9.1 mA           13.8 mA
        reciprocal, C/N0
-n+3    lanes                      37.2 mA          50.7 mA
+n+3    lanes                      37.7 mA          51.4 mA
 =====  =========================  ===============  =======
 
 Edge n is the one that takes the first record. The clock tree to the stage
-gates and the always-on logic draw about 1.2 mA throughout.
+gates and the always-on logic draw about 1.3 mA throughout. A wake by
+``bist_en`` starts all four stages at edge n+1, a step of 51.4 mA.
 
 The chip's grid and decoupling should carry the largest step at one edge
-without the block's rail falling by more than its IR share. A wake by
-``bist_en`` starts all four stages at the same edge.
+without the block's rail falling by more than its IR share.
 
 Supplies and IR drop
 ====================
@@ -335,8 +341,9 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 012 measured 0.14%
-(1.7 mV) on the worst rail with these feed points.
+so the chip must keep its share within what is left. Run 023 measured 0.079%
+(0.95 mV) on the worst rail with these feed points, at the busy power of
+69.4 mW.
 
 Fill and density
 ================
@@ -403,7 +410,10 @@ the metal fill in timing                sign-off extracts the unfilled DEF; the 
                                         extraction of the filled layout, the fill taken as
                                         grounded metal, costs 5 ps of setup (run 015);
                                         floating fill is not modelled
-power                                   glitches left out
+power                                   glitches left out; over a whole epoch the check
+                                        takes each pin's mean activity, so pins active
+                                        only together (the macros) read low there
+                                        (run 020); the power of scan shift
 the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``
                                         against the netlist, not arc by arc

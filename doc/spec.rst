@@ -734,3 +734,8 @@ L-shaped die                  5,166,890 um2
 L-shaped core (10 um inset)   5,068,392 um2
 starting utilization          52.0% (2,633,992 um2 of cells and macros)
 ============================  ======================================
+
+Release 2.0 keeps this outline (``FROZEN_DIE`` in ``flow/config.mk``). Its
+gated netlist is smaller (2,038,335 um2 with scan flops), so the same core
+starts at 51.3% (2,601,276 um2 of cells and macros), inside the floorplan
+check's tolerance of three points.

@@ -45,8 +45,10 @@ while asleep counts as a reset wake.
 Results
 =======
 
-Commit a1b5106 (the RTL of release 2.0), four seeds, 400,000 ``clk``
-cycles in each run, eight runs on 4 threads. The target took about 1 min
+Commit a1b5106, four seeds, 400,000 ``clk`` cycles in each run, eight
+runs on 4 threads. The RTL of release 2.0 then gained one change, the gates'
+reset term (run 022); the same target on it (commit ca635a9) gave the same
+figures, sleep for sleep, and it ran again in run 023. The target took about 1 min
 40 s (build 16 s, runs 83 s)::
 
     idle_lockstep: PASS 8 of 8 runs, 3,200,000 cycles, 1,697 sleeps, 0 mismatches

@@ -130,16 +130,20 @@ step of 50.7 mA.
 RTL freeze
 ==========
 
-RTL freeze of release 2.0 is declared with the merge of the power RTL into
-main. From there an RTL change needs a reason from a report, a review or a
-failing test. One followed before the release run: runs of the RTL from
-random power-up values lost the first records, because a register behind a
-unit's gate sees no clock edge while the gate is closed in reset, and a reset
-that is already low at power-up gives no edge either. Every gate inside the
-units, at the macros and on the lane-pair and BIST registers now also opens
-while its reset is asserted. The bench's eleven runs then passed from random
-power-up values for eight seeds and from all ones, which sign-off's gate-level
-runs from three random starts and all ones repeat on both netlists.
+RTL freeze of release 2.0 is declared at commit ca635a9, where the power RTL
+entered main. From there an RTL change needs a reason from a report, a
+review or a failing test, and none was made before the release: the commits
+up to the release touched only the layout flow and the unit proof's cut.
+
+The last change before the freeze came from a failing test. Runs of the RTL
+from random power-up values lost the first records, because a register behind
+a unit's gate sees no clock edge while the gate is closed in reset, and a
+reset that is already low at power-up gives no edge either. Every gate inside
+the units, at the macros and on the lane-pair and BIST registers now also
+opens while its reset is asserted. The bench's eleven runs then passed from
+random power-up values for eight seeds and from all ones, which sign-off's
+gate-level runs from three random starts and all ones repeat on both
+netlists.
 
 Not measured here: glitch power (the power check counts none), other corners,
 and the power of scan shift.

@@ -7,8 +7,8 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013 and 016 to 020 are sign-off's (the ECO's
-configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
+flow's own; runs 006, 008, 012, 013, 016 to 020, 023 and 024 are sign-off's
+(the ECO's configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
 grounded metal. Run 022's timing is the flow's final report and its power
 sign-off's. The DRC count of runs 010, 012 and 013 is the kit's density
@@ -42,4 +42,6 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 020   2026-12-22  c03b906   power, 3 windows   n/a       n/a       n/a      n/a       n/a    2,273,685   020_power_baseline.rst
 021   2026-12-22  a1b5106   idle lockstep      n/a       n/a       n/a      n/a       n/a    n/a         021_idle_lockstep.rst
 022   2026-12-22  fcd638e   power, 3 windows   +0.115    0         +0.097   n/a       n/a    2,231,041   022_power_design.rst
+023   2026-12-22  09ce286   SIGNOFF PASS       +0.125    0         +0.048   0         0      2,275,395   023_release_2_0.rst
+024   2026-12-22  09ce286   release PASS       +0.125    0         +0.048   0         0      2,275,395   024_release_2_0_bars.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
