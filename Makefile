@@ -308,6 +308,30 @@ scan-shift: $(FINAL_DIR)/pfb.odb
 	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/pfb.v --def $(FINAL_DIR)/pfb.def \
 		--liberty $(STDCELL_SLOW_LIB) --out $(SCAN_SHIFT_DIR)
 
+# Power of the scan shift at the typical corner: the same shift of the final
+# netlist writes its switching activity, which the timer reads with the
+# shift mode's constraints and the final layout's nominal parasitics. An
+# estimate for the tester's power budget; sign-off's power check runs only
+# the functional workload.
+SCAN_POWER_DIR ?= $(BUILD)/scan_power
+export STDCELL_TYP_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+export SRAM_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export MIN_ANNOTATED_PCT = 95
+
+scan-power: $(FINAL_DIR)/pfb.odb flow/scan_power.tcl tb/scan_power_tb.sv
+	rm -rf $(SCAN_POWER_DIR)
+	mkdir -p $(SCAN_POWER_DIR)
+	python3 scripts/scan_shift.py --netlist $(FINAL_DIR)/pfb.v --def $(FINAL_DIR)/pfb.def \
+		--liberty $(STDCELL_SLOW_LIB) --out $(SCAN_POWER_DIR)/sim --saif $(SCAN_POWER_DIR)/shift.saif \
+		> $(SCAN_POWER_DIR)/sim.log 2>&1 || { tail -20 $(SCAN_POWER_DIR)/sim.log; exit 1; }
+	tail -1 $(SCAN_POWER_DIR)/sim.log
+	SCAN_POWER_DIR=$(SCAN_POWER_DIR) SCAN_POWER_SAIF=$(SCAN_POWER_DIR)/shift.saif \
+		sta -exit -no_splash -threads $(THREADS) flow/scan_power.tcl > $(SCAN_POWER_DIR)/power.log 2>&1 \
+		|| { tail -20 $(SCAN_POWER_DIR)/power.log; exit 1; }
+	grep '^scan_power:' $(SCAN_POWER_DIR)/power.log
+
+.PHONY: scan-power
+
 # Outputs known through reset, in four states
 include tools/xcheck.mk
 XCHECK_DIR ?= $(BUILD)/xcheck

@@ -241,6 +241,16 @@ chain   ports                              clock                      flops  loc
 ``scan_in[7]`` belongs to ``clk`` and ``scan_out[7]`` to ``cfg_clk``. While
 ``scan_en`` is high every SRAM's enables are held low.
 
+While the chains shift at 25 MHz with random data, the block draws about
+71.8 mW at the typical corner (run 025, ``make scan-power``: 43.5 mW in the
+flops, 13.9 mW in the clock tree, 12.3 mW in the logic, 2.2 mW in the
+SRAMs, deselected but clocked), about its busy power at 147.312 MHz,
+because every clock gate is open and every flop takes every edge. A chip
+that shifts several blocks at once should budget that figure for each;
+patterns with fewer changes between neighbouring bits draw less. It is the
+project's own estimate, with the activity of a simulation without delays,
+so glitches are not in it, nor the capture cycles.
+
 BIST port
 =========
 
@@ -413,7 +423,10 @@ the metal fill in timing                sign-off extracts the unfilled DEF; the 
 power                                   glitches left out; over a whole epoch the check
                                         takes each pin's mean activity, so pins active
                                         only together (the macros) read low there
-                                        (run 020); the power of scan shift
+                                        (run 020); the power of scan shift is not
+                                        part of sign-off, and the project's own
+                                        estimate (run 025) leaves out glitches and
+                                        capture cycles
 the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``
                                         against the netlist, not arc by arc

@@ -44,4 +44,6 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 022   2026-12-22  fcd638e   power, 3 windows   +0.115    0         +0.097   n/a       n/a    2,231,041   022_power_design.rst
 023   2026-12-22  09ce286   SIGNOFF PASS       +0.125    0         +0.048   0         0      2,275,395   023_release_2_0.rst
 024   2026-12-22  09ce286   release PASS       +0.125    0         +0.048   0         0      2,275,395   024_release_2_0_bars.rst
+025   2026-12-22  271e8d6   SIGNOFF PASS,      +0.125    0         +0.048   0         0      2,275,395   025_tree_and_shift_power.rst
+                            tree, shift power
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================

@@ -166,6 +166,8 @@ def main():
     parser.add_argument("--extra", type=int, default=400, help="cycles checked after the longest chain has filled")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--saif", help="also write the shift's switching activity to this SAIF file "
+                        "(tb/scan_power_tb.sv around the shift bench)")
     args = parser.parse_args()
     if not args.liberty:
         sys.exit("scan_shift: no Liberty given (--liberty or STDCELL_SLOW_LIB)")
@@ -203,15 +205,21 @@ def main():
     # Testbench build
     models = sorted({layout.master[name] for name in macros})
     sources = [cell_models(args.out, args.liberty), os.path.join(ROOT, "tb/scan_shift_tb.sv"), os.path.abspath(args.netlist)]
+    top = "scan_shift_tb"
+    tracing = []
+    if args.saif:
+        top = "scan_power_tb"
+        sources.insert(2, os.path.join(ROOT, "tb/scan_power_tb.sv"))
+        tracing = ["--trace-saif", "--trace-underscore"]
     sources += [os.path.join(SRAM_MODELS, f"{model}.v") for model in models]
     sources.append(os.path.join(SRAM_MODELS, "RM_IHPSG13_1P_core_behavioral_bm_bist.v"))
     build = os.path.join(args.out, "obj")
     shutil.rmtree(build, ignore_errors=True)
     command = ["verilator", "--binary", "--timing", "-j", str(args.jobs), "--build-jobs", str(args.jobs),
-               "--top-module", "scan_shift_tb", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
+               "--top-module", top, "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-MULTIDRIVEN", "-Wno-UNOPTFLAT", "-Wno-COMBDLY",
                "+incdir+" + os.path.abspath(args.out), f"-GEXTRA={args.extra}",
-               "--Mdir", build, "-o", "scan_shift_tb"] + sources
+               "--Mdir", build, "-o", top] + tracing + sources
     log = os.path.join(args.out, "build.log")
     if run(command, log) != 0:
         print(open(log).read()[-3000:])
@@ -221,8 +229,10 @@ def main():
 
     # Shift
     log = os.path.join(args.out, "run.log")
-    code = run([os.path.join(build, "scan_shift_tb"), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}",
-                f"+seed={args.seed}"], log)
+    command = [os.path.join(build, top), "+verilator+rand+reset+2", f"+verilator+seed+{args.seed}", f"+seed={args.seed}"]
+    if args.saif:
+        command.append(f"+saif={os.path.abspath(args.saif)}")
+    code = run(command, log)
     finished = time.time()
     text = open(log).read()
     names = {}
@@ -237,6 +247,9 @@ def main():
             print(line)
     print(f"scan_shift: trace {traced - start:.0f} s, build {built - traced:.0f} s, shift {finished - built:.0f} s")
     passed = code == 0 and re.search(r"^scan_shift_tb: PASS", text, re.M) and not re.search(r"FAIL", text)
+    if args.saif and not (os.path.exists(args.saif) and os.path.getsize(args.saif) > 0):
+        print(f"scan_shift: FAIL no activity in {args.saif}")
+        passed = False
     print(f"scan_shift: {'PASS' if passed else 'FAIL'} {count} chains, {sum(len(c[0]) for c in chains)} flops, "
           f"{len(macros)} macros")
     return 0 if passed else 1
