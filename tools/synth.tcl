@@ -29,6 +29,9 @@ set_keep_hierarchy -all -across
 
 read_rtl -top pfb -parameter LANES=$lanes {*}$::env(RTL_FILES)
 
+# The revision field keeps both tie cells of every bit, the unread one too
+set_dont_touch [get_cells -hierarchical *u_revision*]
+
 set SIGNOFF_MODE func
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
