@@ -17,7 +17,7 @@ export SYNTH_NETLIST = $(SYNTH_DIR)/pfb.v
 
 FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/libraries.tcl flow/constraints.tcl flow/via_resistance.tcl flow/scan_swap.tcl \
 	flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl
+PLACE_SCRIPTS = flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl
 CTS_SCRIPTS = flow/cts.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/clock_taps.tcl flow/clock_latency.tcl \
 	flow/timing_report.tcl flow/post_tree.tcl
 ROUTE_SCRIPTS = flow/route.tcl flow/corners.tcl flow/constraints.tcl flow/via_resistance.tcl flow/timing_report.tcl \
@@ -168,6 +168,8 @@ views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt
 		|| { tail -20 $(VIEWS_DIR)/check_liberty.log; exit 1; }
 	$(PYTHON_EXE) flow/check_gds.py $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/pfb.lef $(FINAL_DIR)/pfb.def > $(VIEWS_DIR)/check_gds.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_gds.log; exit 1; }
+	python3 scripts/check_spares.py $(FINAL_DIR)/pfb.def --placed $(SPARE_LIST) --list $(VIEWS_DIR)/pfb_spares.txt --map $(VIEWS_DIR)/pfb_spares_map.txt \
+		> $(VIEWS_DIR)/check_spares.log 2>&1 || { cat $(VIEWS_DIR)/check_spares.log; exit 1; }
 	! grep -E '^(Warning|\[WARNING)' $(VIEW_CHECKS)
 	! grep -E '^\[WARNING' $(VIEWS_DIR)/check_abutment.log | grep -vE 'DRT-0349|GRT-0300|GRT-0115'
 	grep -h '^views:' $(VIEWS_DIR)/check_abstract.log $(VIEWS_DIR)/check_abutment.log $(filter-out %/check_abstract.log,$(VIEW_CHECKS))
@@ -214,13 +216,15 @@ equivalence-final-%: $(FINAL_DIR)/pfb.odb
 early: $(PLACE_DIR)/pfb.odb
 	signoff run signoff/pfb.toml --early $(PLACE_DIR)/pfb.def
 
-# Floorplan and scan targets
+# Floorplan and scan targets, then the spare cells and the revision field
 check: $(PLACE_DIR)/pfb.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/pfb.def --floorplan $(FLOORPLAN_DIR)/pfb.def --scan
+	python3 scripts/check_spares.py $(PLACE_DIR)/pfb.def --placed $(SPARE_LIST)
 
-# The same on the final layout
+# The same on the final layout, where the spares must stand as placed
 check-final: $(FINAL_DIR)/pfb.odb
 	python3 scripts/check_floorplan.py $(FINAL_DIR)/pfb.def --floorplan $(FLOORPLAN_DIR)/pfb.def --scan
+	python3 scripts/check_spares.py $(FINAL_DIR)/pfb.def --placed $(SPARE_LIST)
 
 # Layout picture for the documents
 image: doc/pfb_placed.png

@@ -13,6 +13,7 @@
     "rtl/pfb_model.sv",
     "rtl/pfb_reciprocal.sv",
     "rtl/pfb_cn0.sv",
+    "rtl/pfb_revision.sv",
     "rtl/pfb_regfile.sv",
     "rtl/pfb_cfg_cdc.sv",
     "rtl/pfb_intake.sv",

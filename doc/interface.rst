@@ -137,7 +137,7 @@ reset is kept and applied after that reset.
 =======  ==============  =====  ==========  ==============================================
 address  name            type   reset       meaning
 =======  ==============  =====  ==========  ==============================================
-0x000    ID              RO     0x50464201  block and version
+0x000    ID              RO     0x50464201  block name and revision (set in metal)
 0x004    BUILD           RO                 [3:0] LANES, [15:8] served channels
 0x010    X0_AMP          RW     0x200000    initial amplitude, Q2.21 in [23:0]
 0x014    P0_AMP          RW     0x040000    initial variance of amp
@@ -161,6 +161,13 @@ address  name            type   reset       meaning
 0x114    RESULTS         RO     0           results sent
 0x118    CFG_LANDED      RO     0           configuration copies applied
 =======  ==============  =====  ==========  ==============================================
+
+ID[31:8] is the block's name, ``PFB`` in ASCII. ID[7:0] is the revision:
+each bit comes from a pair of tie cells in the layout, one high and one low,
+and the bit's net is on one of them (specification, "Revision field"). A
+later revision sets a new value by moving nets between the cells of a pair,
+in metal and via only; the cells stand in one row beside the register file
+(integration notes, "Revision field"). Release 2.1 reads 0x01.
 
 Writable fields are 24 bits (Q2.21) unless shown narrower; the unused upper
 bits read 0. Status counters are 32 bits, wrap, and are cleared by a compute

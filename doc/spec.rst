@@ -703,6 +703,129 @@ and stops with it. The lead also widens the window of the
 5.3 to 5.6 ns read path, at the cost of the macros' input setup, where they
 have about 5 ns to spare.
 
+Spare cells
+-----------
+
+From release 2.1 the base layers carry spare cells, so that a later fix of
+the control logic costs metal and via masks only. Release 1.2's functional
+change (run 018) is the model of such a fix: three ``nor2b`` gates, each
+the old next state of a ready or valid flop ANDed with a port, beside their
+flops. Fixes of this kind fall in the control logic, where decisions are
+made a bit at a time: the sequencer, the intake, the idle control, the
+register file and the result port. They need plain gates for a term or a
+condition, a buffer or inverter to repair a polarity or a load, a
+multiplexer for a choice, an exclusive OR for a compare or a parity, a flop
+for a new state bit, and now and then a clock gate for a new register group.
+Wide arithmetic is not fixed this way.
+
+A cluster holds, in four rows of at most 30.24 um and 15.12 um tall:
+
+====================  =====  =======================================================
+cell                  count  serves
+====================  =====  =======================================================
+``sg13g2_inv_1``      2      polarity, and with a nor2 or nand2 the ``nor2b`` of 1.2
+``sg13g2_inv_4``      1      a polarity on a heavier load
+``sg13g2_buf_1``      1      a short delay or a split load
+``sg13g2_buf_4``      1      a long wire or a fanout
+``sg13g2_nand2_1``    2      AND / OR terms
+``sg13g2_nor2_1``     2      AND / OR terms, the ``nor2b`` of 1.2 with an inverter
+``sg13g2_a21oi_1``    1      and-or-invert: a set or hold term in one cell
+``sg13g2_o21ai_1``    1      or-and-invert: a clear or enable term in one cell
+``sg13g2_mux2_1``     1      a choice between two values, a load enable
+``sg13g2_xor2_1``     1      a compare or a parity bit
+``sg13g2_sdfrbp_1``   2      a new state bit: scan flop with asynchronous reset
+``sg13g2_slgcp_1``    1      a clock gate with test enable for a new register group
+``sg13g2_tiehi``      1      a constant 1 for the change
+``sg13g2_tielo``      5      hold every input above, at most 8 pins each (the
+                             kit's fanout limit); a constant 0 for the change
+====================  =====  =======================================================
+
+That is 22 cells and 336 um2 a cluster, 17 of them logic. Every input is on
+one of the cluster's tie-low cells, the flops' and the clock gate's clock
+pins too, so no spare is a sink of either clock tree and none switches; the
+flops' resets are held asserted. Outputs are unconnected. Cells are named
+``spare_cNNN_KIND_I`` (cluster, kind, index) and their tie nets
+``spare_cNNN_lo_I``, in the final netlist and in the hand-off netlist.
+
+**Reach.** A fix puts a spare into a path of the control logic: the old
+driver's wire runs to the spare and the spare's wire back to the load. At
+the slow corner, with the wire on Metal2 to Metal4 (0.173 fF/um nominal,
+1.12 times that at the slow corner, 2.1 ohm/um), the weakest kind, the
+``a21oi_1``, drives 200 um of wire in 0.60 ns with a 0.60 ns edge, and the
+old driver's extra 200 um adds 0.2 to 0.3 ns for a cell of the smallest
+size, so a spare 200 um away costs a path 0.8 to 0.9 ns (the kit's slow
+Liberty tables). Release 2.0's hand-off netlist with its slow-corner
+parasitics gives 93.9% of the control logic's ``clk`` endpoints
+(sequencer, intake, idle control, result port) 1.0 ns of setup slack or
+more, and the register file's and the crossing's endpoints 2.4 ns or more. The reach is therefore 200 um: every
+placed logic cell lies within 200 um (Manhattan, between the centre of the
+cell and the centre of the cluster) of a cluster. Where the control logic
+is dense the clusters stand twice as close, so that a fix there reaches a
+spare within 100 um (about 0.5 ns) and fits the tighter paths as well (5%
+of the sequencer's endpoints have under 0.86 ns).
+
+**Pitch and count.** Clusters stand on a lattice whose points lie 190 um
+apart in rows 190 um apart, with only every other point used, so that
+every point of the core lies within 190 um of a cluster: rows of clusters
+380 um apart within the row, every other row offset by 190 um. The 10 um
+below the reach leaves room for what legal placement and repair still move
+a cell. Where a 95 x 95 um tile holds 150 cells or more of the control
+logic, the same lattice at half the pitch adds its points. A point that
+falls outside the core's rows or into a macro's keep-out takes the nearest
+free spot within 150 um, and a cluster is added beside any placed cell that
+is still out of reach (port buffers at the core's edge, cells between the
+macros). A cluster keeps 10 um of rows free around it, lies inside the L,
+and none stands in the notch or in a macro's 20 um keep-out. On release
+2.1's placement this gives 135 clusters (2,970 cells, 0.045 mm2).
+
+**Placement and protection.** The clusters are placed after global
+placement and ahead of legal placement, fixed and dont_touch, with their
+tie nets dont_touch. Timing repair, the tree builder, power recovery, fill
+and the ECO stage then neither move, size nor remove a spare; the ECO
+stage's removal of unloaded buffers passes them over. The spare check
+(``scripts/check_spares.py``, in ``make check`` and ``make check-final``)
+holds the layout to this section: the kinds and counts of every cluster,
+fixed placement inside the L and outside the notch and keep-outs, every
+input tied within its cluster with at most eight pins on a tie cell, no
+spare clock pin on a clock, every placed logic cell within 200 um of a
+cluster, and the final spares equal in name, cell and place to the list
+that placement wrote.
+
+**Scan.** Spare flops are not on the scan chains: a flop whose clock is
+tied can't shift, and a chain through a spare would change the chain
+lengths and the test program with every fix. The floorplan and scan check
+lists them under this rule (scan input, scan enable, data and clock tied
+low, output open). A register that a metal fix adds joins a chain as
+follows: take the chain link between two flops of the same clock domain
+near the cluster (the stitching is by place, so one passes within reach),
+cut the wire from the upstream flop's Q to the downstream flop's ``SCD``,
+and run it to the spare's ``SCD`` instead; the spare's Q goes to the
+downstream ``SCD``; its ``SCE`` moves from the tie net to the nearest
+``scan_en`` buffer's net, its ``CLK`` to the nearest leaf net of the right
+clock and gate, and its ``RESET_B`` to that domain's synchronized reset.
+That chain grows by one flop, which the test program's chain length must
+follow, and the scan shift run (``make scan-shift``) then checks it.
+
+Revision field
+--------------
+
+The ID register's version byte (interface specification, register map)
+comes from a revision field (``pfb_revision``, instance
+``u_regfile.u_revision``): for each bit a ``sg13g2_tiehi`` and a
+``sg13g2_tielo`` cell side by side, with the bit's net on one of them. Both
+cells are kept through synthesis (dont_touch), and the layout places the
+sixteen in one row beside the register file, fixed and dont_touch with
+their nets, so repair, fill and the ECO stage keep them. Release 2.1's value
+is 0x01, so ID reads 0x50464201. A later revision moves each changed bit's
+net from one cell to its neighbour in metal and via only. The spare check
+holds the field: sixteen cells fixed, pairs side by side in one row within
+40 um, each bit's net on exactly one cell of its pair, and the value that
+the nets give equal to 0x01.
+
+This is the one RTL change after release 2.0's freeze (run 022, commit
+ca635a9), made for the revision field alone; run 026 records it. Before it
+the version byte was a constant, which synthesis folds into the read logic.
+
 Size
 ====
 

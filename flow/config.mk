@@ -62,6 +62,24 @@ export PLACE_DENSITY = 0.60
 # Reports
 export ACCUMULATOR_PATTERN = ^g_lane\\?\[([0-9]+)\\?\]\.u_lane\.acc\\?\[
 
+# Spare cells (specification, Spare cells)
+# Clusters on a lattice that puts every point within SPARE_PITCH (Manhattan)
+# of one: rows SPARE_PITCH apart, points twice that apart in a row, every
+# other row offset by half. The same lattice at half the pitch adds its
+# points where a tile of that size holds SPARE_DENSE_CELLS cells of the
+# control logic, and clusters are added until every placed cell is within
+# SPARE_PITCH of one. The specification's reach, SPARE_REACH, leaves 10 um
+# for what detailed placement and repair still move a cell. A cluster keeps
+# SPARE_ROOM of rows free of other spares and keep-outs around it.
+export SPARE_PITCH = 190
+export SPARE_DENSE_CELLS = 150
+export SPARE_REACH = 200
+export SPARE_SEARCH = 150
+export SPARE_ROOM = 10
+export SPARE_ROW_WIDTH = 30.24
+export SPARE_CONTROL = ^u_(sequencer|intake|wake|regfile|result|cfg_cdc)[.]
+export SPARE_LIST = $(PLACE_DIR)/spares.txt
+
 # Clock tree
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 80

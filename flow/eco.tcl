@@ -35,10 +35,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # Buffers and inverters whose outputs drive nothing
 # Repair can move every load of an inverter elsewhere and leave the cell in
 # place. It then serves no function, so it goes, and the nets at its inputs
-# are routed again.
+# are routed again. Spare cells, which are dont_touch, stay.
 set removed 0
 foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]]} {
+    if {![regexp {^sg13g2_(inv|buf)_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
         continue
     }
     set loaded 0

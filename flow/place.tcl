@@ -30,6 +30,25 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Revision field (specification, Revision field): both tie cells of every
+# bit and the read nets stay as synthesized; repair would otherwise merge or
+# remove them
+set revision 0
+foreach inst [$block getInsts] {
+    if {[string match "u_regfile.u_revision.*" [$inst getName]]} {
+        $inst setDoNotTouch 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                [$iterm getNet] setDoNotTouch 1
+            }
+        }
+        incr revision
+    }
+}
+if {$revision != 16} {
+    error "place: $revision cells of the revision field, 16 expected"
+}
+
 # Global placement
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
@@ -41,6 +60,10 @@ source flow/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
+
+# Spare cells and the revision field, ahead of legal placement, so that the
+# port buffers count for the spares' reach too
+source flow/spares.tcl
 detailed_placement
 
 # Setup repair on the legal placement

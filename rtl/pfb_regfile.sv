@@ -22,7 +22,10 @@ module pfb_regfile
   input  pfb_status_t status
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h50464201;
+  // ID: the block's name "PFB", then the version byte from the
+  // metal-programmable revision field
+  localparam logic [23:0] BLOCK_NAME = 24'h504642;
+  localparam logic [7:0] REVISION = 8'h01;
   localparam int SERVED = (32 * LANES < 128) ? 32 * LANES : 128;
   localparam logic [31:0] BUILD = {16'd0, 8'(SERVED), 4'd0, 4'(LANES)};
 
@@ -179,6 +182,15 @@ module pfb_regfile
     cn0_shift: cn0_shift
   };
 
+  // Revision field, set in metal
+  logic [7:0] revision;
+
+  pfb_revision #(
+    .VALUE(REVISION)
+  ) u_revision (
+    .rev(revision)
+  );
+
   // Read data
   logic [31:0] read_value;
   logic [6:0][31:0] counters;
@@ -189,7 +201,7 @@ module pfb_regfile
   always_comb begin
     read_value = '0;
     if (word == A_ID) begin
-      read_value = BLOCK_ID;
+      read_value = {BLOCK_NAME, revision};
     end
     if (word == A_BUILD) begin
       read_value = BUILD;

@@ -403,6 +403,34 @@ def check_scan(report, design, count, balance, required):
                 f"{len(found)} chains of {min(found) if found else 0} to {max(found) if found else 0} flops")
 
 
+def check_spare_flops(report, design):
+    """Spare flops stay off the chains (specification, Spare cells): each one's
+    scan input, scan enable, data and clock on a tie-low net, its output open."""
+    masters = {c[0]: c[1] for c in design.components}
+    tie_nets = set()
+    pins = defaultdict(dict)
+    for net, connections in design.nets.items():
+        for inst, pin in connections:
+            if inst == "PIN":
+                continue
+            pins[inst][pin] = net
+            if masters.get(inst) == "sg13g2_tielo" and pin == "L_LO":
+                tie_nets.add(net)
+    spares = sorted(name for name, master in masters.items() if name.startswith("spare_") and master.startswith("sg13g2_sdf"))
+    wrong = []
+    for name in spares:
+        held = all(pins[name].get(pin) in tie_nets for pin in ("D", "SCD", "SCE", "CLK"))
+        open_output = all(pins[name].get(pin) is None for pin in ("Q", "Q_N"))
+        if not held or not open_output:
+            wrong.append(name)
+    if not spares:
+        print("NOTE spare flops: none in the layout")
+        return
+    report.item("spare flops off the chains", not wrong,
+                f"{len(spares) - len(wrong)} of {len(spares)} spare scan flops with scan input, scan enable, data and clock "
+                f"tied low and the output open" + (f"; not so: {', '.join(wrong[:5])}" if wrong else ""))
+
+
 def check_gate_test_enables(report, design):
     """Every clock gate's test enable comes from scan_en, through buffers or an even number of inverters."""
     masters = {c[0]: c[1] for c in design.components}
@@ -419,7 +447,7 @@ def check_gate_test_enables(report, design):
                 driver[net] = (inst, pin)
             else:
                 inputs[inst][pin] = net
-            if master == "sg13g2_slgcp_1" and pin == "SCE":
+            if master == "sg13g2_slgcp_1" and pin == "SCE" and not inst.startswith("spare_"):
                 gates.append((inst, net))
     wrong = []
     for inst, net in gates:
@@ -440,8 +468,10 @@ def check_gate_test_enables(report, design):
     if not gates:
         report.item("clock gate test enables", False, "no clock gate found")
         return
+    spares = sum(1 for c in design.components if c[1] == "sg13g2_slgcp_1" and c[0].startswith("spare_"))
     report.item("clock gate test enables", not wrong,
                 f"{len(gates) - len(wrong)} of {len(gates)} gates take scan_en" +
+                (f" ({spares} spare gates, all inputs tied, are the spare check's)" if spares else "") +
                 (f"; not so: {', '.join(wrong[:5])}" + (" and more" if len(wrong) > 5 else "") if wrong else ""))
 
 
@@ -479,6 +509,7 @@ def main():
     check_pins(report, design)
     check_layers(report, design, setting("MAX_ROUTING_LAYER"))
     check_scan(report, design, chains, 0.10, args.scan)
+    check_spare_flops(report, design)
     check_gate_test_enables(report, design)
 
     if report.failed:
