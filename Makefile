@@ -216,6 +216,35 @@ equivalence-final-%: $(FINAL_DIR)/pfb.odb
 early: $(PLACE_DIR)/pfb.odb
 	signoff run signoff/pfb.toml --early $(PLACE_DIR)/pfb.def
 
+# Trial of a metal-only change of the revision field on a copy of the final
+# layout: the changed bits' nets move to the other cell of their pair and are
+# routed again; the router may leave only the final layout's markers (the
+# pins' own at the notch's edge), the stream of the result must equal the
+# release's on every base layer, and the field must read the new value
+REVISION_DIR ?= $(BUILD)/revision
+REVISION_VALUE ?= 0x03
+
+revision-trial: $(FINAL_DIR)/pfb.gds flow/revision_eco.tcl scripts/compare_base.py scripts/check_spares.py
+	rm -rf $(REVISION_DIR)
+	mkdir -p $(REVISION_DIR)
+	$(call layout,flow/revision_eco.tcl,$(REVISION_DIR)/eco.log)
+	grep '^revision:' $(REVISION_DIR)/eco.log
+	test $$(grep -c '^violation type' $(REVISION_DIR)/drc.rpt) -eq $$(grep -c '^violation type' $(FINAL_DIR)/drc.rpt) \
+		|| { echo "revision: the router's markers differ from the final layout's"; exit 1; }
+	python3 scripts/check_spares.py $(REVISION_DIR)/pfb.def --placed $(SPARE_LIST) --revision $(REVISION_VALUE) \
+		> $(REVISION_DIR)/check_spares.log 2>&1 || { cat $(REVISION_DIR)/check_spares.log; exit 1; }
+	grep 'revision field' $(REVISION_DIR)/check_spares.log
+	$(PYTHON_EXE) flow/gds.py $(REVISION_DIR)/pfb.def $(REVISION_DIR)/pfb_stream.gds > $(REVISION_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(REVISION_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) scripts/compare_base.py $(FINAL_DIR)/pfb_stream.gds $(REVISION_DIR)/pfb_stream.gds \
+		> $(REVISION_DIR)/compare.log 2>&1 || { cat $(REVISION_DIR)/compare.log; exit 1; }
+	cat $(REVISION_DIR)/compare.log
+
+revision-trial: export REVISION_DIR := $(REVISION_DIR)
+revision-trial: export REVISION_VALUE := $(REVISION_VALUE)
+
+.PHONY: revision-trial
+
 # Floorplan and scan targets, then the spare cells and the revision field
 check: $(PLACE_DIR)/pfb.odb
 	python3 scripts/check_floorplan.py $(PLACE_DIR)/pfb.def --floorplan $(FLOORPLAN_DIR)/pfb.def --scan

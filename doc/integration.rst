@@ -88,6 +88,8 @@ parasitics, fast       ``views/pfb_fast.spef``  OpenSTA   nominal extraction wit
 constraints, func      ``views/pfb_func.sdc``   OpenSTA   propagated clocks, port budgets from the mean
                                                           clock arrival over its registers
 constraints, shift     ``views/pfb_shift.sdc``  OpenSTA   as above, 40 ns clocks from one source
+spare cells            ``views/pfb_spares*``    Python    list (``.txt``) and map (``_map.txt``) of the
+                                                          final DEF's spares, which the spare check passed
 =====================  =======================  ========  ================================================
 
 Each timing model is written in a session with only its own corner loaded,
@@ -250,6 +252,68 @@ that shifts several blocks at once should budget that figure for each;
 patterns with fewer changes between neighbouring bits draw less. It is the
 project's own estimate, with the activity of a simulation without delays,
 so glitches are not in it, nor the capture cycles.
+
+Spare cells and the revision field
+==================================
+
+From release 2.1 the base layers hold spare cells for a later fix in metal
+and via only, and the ID register's revision byte is set in metal
+(specification, "Spare cells" and "Revision field"). ``make views`` writes
+the chip's list of the spares, ``views/pfb_spares.txt`` (cluster, cell,
+instance, lower left corner in um, orientation), and the map below
+(``views/pfb_spares_map.txt``), both from the final DEF.
+
+There are 135 clusters of 22 cells: 2,970 cells, 45,315 um2 (2.0% of the
+placed cell area), 0.55 uW of leakage at the typical corner (1.8% of the
+block's). Each cluster holds two ``inv_1``, an ``inv_4``, a ``buf_1``, a
+``buf_4``, two ``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an ``o21ai_1``,
+a ``mux2_1``, an ``xor2_1``, two ``sdfrbp_1``, an ``slgcp_1``, a ``tiehi``
+and five ``tielo`` that hold every input, in four rows of at most
+30.24 um. Instances are ``spare_cNNN_KIND_I``, tie nets ``spare_cNNN_lo_I``.
+Every placed logic cell lies within 200 um (Manhattan) of a cluster's
+centre, the furthest at 190.8 um. Clusters stand twice as dense over the
+control logic (sequencer, intake, register file, crossing, result port) and
+along the macros' edges, and none in the notch or a macro's 20 um keep-out.
+
+Clusters by tile of 200 x 200 um (a digit counts the clusters whose centre
+lies in the tile, ``M`` a tile at least half in a macro or its keep-out, a
+blank the notch; the left column is the tile's lower edge in um, x runs from
+0 at the left):
+
+::
+
+      2000 MMMM1.1.1     
+      1800 212111122     
+      1600 213122112     
+      1400 111111222     
+      1200 2.1.1M1M1     
+      1000 1211121111.221
+       800 2.211.11111111
+       600 11.1.1.1.111M1
+       400 2.1.1.1.1.1M1M
+       200 22222222223M1M
+         0 11MM12.1.111M1
+
+A fix that uses spares keeps the spares' places and the base layers: the
+spare's tie net is cut at the pin, and its pins are joined to the new nets
+in Metal2 to Metal5. The spare flops are not on the scan chains; a flop
+that a fix uses joins one as the specification's "Spare cells" says, and
+the chain's length in the test program grows by one. Spare flops hold their
+reset asserted and their clock tied low, so they draw no clock power and
+appear in no timing view until a fix connects them.
+
+The revision field's sixteen tie cells stand in one row at (403.20, 1523.34)
+um, 30.72 um long, beside the register file: for bit 7 down to bit 0, the
+bit's ``sg13g2_tiehi`` (``u_regfile.u_revision.g_bit[i].u_high``), then its
+``sg13g2_tielo`` (``...u_low``), each 1.92 um wide. The bit's read net is
+on the high cell for a 1 and on the low cell for a 0; release 2.1 has 0x01.
+To set another value, move each changed bit's net to the other cell of its
+pair. ``make revision-trial REVISION_VALUE=0x03`` does that on a copy of the
+final layout and routes the two nets of each changed bit again; for 0x03
+(run 026) no cell moved, the router left only the final layout's markers
+(the pins' own at the notch's edge), every base layer of the streamed
+layout equalled the release's, and Metal2 to Metal5 and Via1 to Via4
+changed.
 
 BIST port
 =========
@@ -430,4 +494,8 @@ power                                   glitches left out; over a whole epoch th
 the abstract at a chip level            tried only with a stub of the correlator bank
 timing models                           checked on the clock-to-output of ``res_valid``
                                         against the netlist, not arc by arc
+spare cells in a fix                    no functional fix was made with the spares; the
+                                        spare check holds their kinds, places, ties and
+                                        reach, and the revision trial (run 026) moves
+                                        only the revision field's nets
 ======================================  =================================================

@@ -119,15 +119,46 @@ if {$step eq "netlist"} {
         foreach mode {func shift model} {
             define_scene ${mode}_$corner -mode $mode -liberty $libraries($corner) -spef $spef
         }
-        with_output_to_variable text [list report_parasitic_annotation -name $spef]
-        if {![regexp {Found (\d+) unannotated drivers} $text -> missing]
+        with_output_to_variable text [list report_parasitic_annotation -name $spef -report_unannotated]
+        if {![regexp {Found (\d+) unannotated drivers} $text -> listed]
             || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
             error "views: no annotation report for $spef"
+        }
+        # Outputs that drive no net or a net without loads (the spare cells'
+        # outputs and the revision field's unused tie cells) have no
+        # parasitics to annotate; they are counted apart, and every other
+        # unannotated driver fails.
+        set open_outputs 0
+        set missing 0
+        set section ""
+        foreach line [split $text \n] {
+            if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+                continue
+            }
+            set name [string trim $line]
+            if {$section ne "unannotated" || $name eq ""} {
+                continue
+            }
+            set pin [get_pins -quiet $name]
+            if {$pin eq ""} {
+                error "views: unannotated driver $name is not a pin"
+            }
+            # An unconnected pin gives the NULL net
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net in {"" NULL}
+                || [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] == 1} {
+                incr open_outputs
+            } else {
+                incr missing
+            }
+        }
+        if {$open_outputs + $missing != $listed} {
+            error "views: $listed unannotated drivers reported, [expr {$open_outputs + $missing}] read"
         }
         if {$missing || $partial} {
             lappend failures "pfb_$corner.spef leaves $missing drivers unannotated and $partial in part"
         }
-        puts "views: pfb_$corner.spef read, capacitance unit $unit pF, $missing drivers unannotated, $partial in part"
+        puts "views: pfb_$corner.spef read, capacitance unit $unit pF, $missing drivers unannotated, $partial in part, $open_outputs outputs without loads"
     }
 
     # Worst slack of each mode and corner

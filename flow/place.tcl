@@ -61,6 +61,26 @@ estimate_parasitics -placement
 buffer_ports
 repair_design -case_ports
 
+# Port buffers
+# Every data port meets its logic through one buffer. The port's net is
+# dont_touch from here on, so that no later repair or power recovery takes
+# the buffer out and joins the port to the logic, which sign-off fails. The
+# clock ports are left to the tree builder.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [regexp {^(clk|cfg_clk)$} [$bterm getName]]} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+        && [regexp {^sg13g2_(buf|inv)_} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+        $net setDoNotTouch 1
+        incr port_nets
+    }
+}
+puts "place: $port_nets port nets held between their port and buffer"
+
 # Spare cells and the revision field, ahead of legal placement, so that the
 # port buffers count for the spares' reach too
 source flow/spares.tcl

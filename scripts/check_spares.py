@@ -69,6 +69,8 @@ def main():
     parser.add_argument("--placed", help="spare list that placement wrote, to hold the spares unchanged against")
     parser.add_argument("--list", help="write the chip's list of the spares here")
     parser.add_argument("--map", help="write a map of the clusters here")
+    parser.add_argument("--revision", type=lambda text: int(text, 0), default=REVISION_VALUE,
+                        help="revision value that the field must give (default: the specification's, 0x%02x)" % REVISION_VALUE)
     args = parser.parse_args()
 
     reach = float(setting("SPARE_REACH"))
@@ -269,8 +271,8 @@ def main():
         if max(xs) - min(xs) > REVISION_SPAN_UM or max(ys) - min(ys) > REVISION_SPAN_UM:
             problems.append(f"the cells spread over {max(xs) - min(xs):.1f} x {max(ys) - min(ys):.1f} um")
         where = f"at ({min(xs):.2f}, {min(ys):.2f})"
-    if not problems and value != REVISION_VALUE:
-        problems.append(f"the nets give 0x{value:02x}, the specification 0x{REVISION_VALUE:02x}")
+    if not problems and value != args.revision:
+        problems.append(f"the nets give 0x{value:02x}, expected 0x{args.revision:02x}")
     report.item("revision field", not problems, "; ".join(problems[:5]) if problems else
                 f"16 tie cells fixed {where}, pairs side by side, value 0x{value:02x}")
 

@@ -186,7 +186,10 @@ def main():
         return 1
     macros = layout.cells(r"^RM_")
     listed = {inst for flops, _, _ in chains for inst, _ in flops}
-    loose = [name for name in layout.cells(SCAN_MASTER.pattern) if name not in listed]
+    # Spare flops stay off the chains (specification, Spare cells); the
+    # floorplan and scan check holds each one's inputs tied
+    spares = [name for name in layout.cells(SCAN_MASTER.pattern) if name not in listed and name.startswith("spare_")]
+    loose = [name for name in layout.cells(SCAN_MASTER.pattern) if name not in listed and not name.startswith("spare_")]
     with open(os.path.join(args.out, "chains.txt"), "w") as stream:
         for index, (flops, latches, _) in enumerate(chains):
             for position, (inst, parity) in enumerate(flops):
@@ -196,6 +199,8 @@ def main():
     for index, (flops, latches, parity) in enumerate(chains):
         crossing = f", lockup latch before flop {latches[0][1]}" if latches else ""
         print(f"scan_shift: chain {index} has {len(flops)} flops{crossing}{', inverted' if parity else ''}")
+    if spares:
+        print(f"scan_shift: {len(spares)} spare flops off the chains, as the specification has them")
     if loose:
         print(f"scan_shift: FAIL {len(loose)} scan flops are on no chain, {loose[0]} first")
         return 1
