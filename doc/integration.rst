@@ -8,12 +8,13 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 2.0 (commit 09ce286, run 023) is the one to
+ports and registers). Release 2.1 (commit 9afab68, run 027) is the one to
 integrate. It has the outline, pins, ports, supplies and feed points of
-releases 1.0 to 1.2 and a new layout inside them, with the idle state and
-clock gates that lower its power. Figures come from run 023, ``make
-signoff`` on a clean checkout of that commit, unless a row names another
-run. Run 009 gives the commands behind the views and their checks.
+releases 1.0 to 2.0, the idle state and clock gates of release 2.0, and a
+new layout inside them that adds spare cells and a revision field set in
+metal (`Spare cells and the revision field`_). Figures come from run 027,
+``make signoff`` on a clean checkout of that commit, unless a row names
+another run. Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
 ================
@@ -50,14 +51,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 023 found exactly
+holds this for every datatype, fill included, and in run 027 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 023 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 027 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -95,7 +96,7 @@ spare cells            ``views/pfb_spares*``    Python    list (``.txt``) and ma
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model takes the slow corner's
 clock-to-output times. The models carry no derate, so the top level puts its
-own 5% on their arcs. The read-back of run 023 gave these figures:
+own 5% on their arcs. The read-back of run 027 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -104,16 +105,18 @@ abstract against the netlist           636 pins on 634 ports and two supplies, 1
                                        obstructions, Metal1 to Metal5 covered over the L,
                                        TopMetal1 85.8%, TopMetal2 free
 pins reachable at their edge           129 ``meas_``, 66 ``aid_``, 439 others
-parasitics                             every driver annotated at both corners
-worst slack, func, slow / fast         setup +0.066 / +2.034 ns, hold +0.239 / +0.074 ns
-worst slack, shift, slow / fast        setup +16.800 / +18.538 ns, hold +0.207 / +0.049 ns
-``clk`` to ``res_valid``, slow / fast  model 4.257 / 1.631 ns, netlist 4.255 / 1.630 ns
-GDS                                    top cell ``pfb``, 352 cell definitions, box equal
+parasitics                             every driver annotated at both corners; 2,573
+                                       outputs without loads (the spares' and the
+                                       revision field's unread tie cells), counted apart
+worst slack, func, slow / fast         setup +0.101 / +2.098 ns, hold +0.206 / +0.070 ns
+worst slack, shift, slow / fast        setup +16.252 / +18.428 ns, hold +0.206 / +0.070 ns
+``clk`` to ``res_valid``, slow / fast  model 4.196 / 1.673 ns, netlist 4.187 / 1.672 ns
+GDS                                    top cell ``pfb``, 353 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
 
-The netlist's slow setup slack reads 59 ps lower here than in sign-off
-(+0.125 ns in run 023). The views' parasitics come from the layout flow's
+The netlist's slow setup slack reads 47 ps lower here than in sign-off
+(+0.148 ns in run 027). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
 
@@ -125,7 +128,7 @@ Accumulate report
 accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
 5% derates and 200 ps setup uncertainty from the SDC), and lists the start
 and end points, arrival, required time, slack, the slack of the closed loop
-from the accumulator back into itself, and the path's main stages. Run 023
+from the accumulator back into itself, and the path's main stages. Run 027
 gave:
 
 ::
@@ -133,16 +136,16 @@ gave:
     Accumulate paths at the slow corner: pfb_slow.spef, pfb.sdc in mode func, times in ns
 
     lane  startpoint                                            endpoint                                   arrival  required    slack  loop slack
-    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[7]$_DFF_P_/D            7.818     8.892    1.074       1.883
-    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[12]$_DFF_P_/D           7.827     8.936    1.109       1.708
-    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[24]$_DFF_P_/D           7.983     8.949    0.966       1.613
-    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[12]$_DFF_P_/D           8.076     9.005    0.929       1.425
+    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[45]$_DFF_P_/D           7.668     8.707    1.039       1.814
+    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[11]$_DFF_P_/D           7.785     8.743    0.959       1.475
+    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[4]$_DFF_P_/D            7.587     8.758    1.171       1.458
+    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[33]$_DFF_P_/D           7.728     8.701    0.972       1.471
 
     lane 0
-      launch clock latency 2.922, clock to Q 0.420
-      17 logic cells 3.108, 7 buffers and inverters 1.348, wires 0.020
-      slowest cell 0.334 at g_lane[0].u_lane._09596_ (sg13g2_a221oi_1)
-      capture clock latency 2.524, uncertainty 0.200, pessimism removed 0.133, setup 0.353
+      launch clock latency 2.560, clock to Q 0.416
+      16 logic cells 3.166, 6 buffers and inverters 1.501, wires 0.025
+      slowest cell 0.325 at g_lane[0].u_lane._09943_ (sg13g2_and2_1)
+      capture clock latency 2.315, uncertainty 0.199, pessimism removed 0.155, setup 0.352
 
 Every path starts at ``first_pipe[3]``, which selects the addend of all 48
 accumulator bits. The accumulator's clock gate took the hold multiplexer out
@@ -159,26 +162,28 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-023:
+027:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
 ===========  ======  ===========================  ==========================
-``clk``      slow    1.482 to 2.774               2.602
-``clk``      fast    0.633 to 1.267               1.094
-``cfg_clk``  slow    0.857 to 0.891               1.026
-``cfg_clk``  fast    0.370 to 0.397               0.430
+``clk``      slow    1.231 to 2.539               2.411
+``clk``      fast    0.560 to 1.140               1.032
+``cfg_clk``  slow    0.951 to 1.000               1.027
+``cfg_clk``  fast    0.401 to 0.442               0.451
 ===========  ======  ===========================  ==========================
 
 Each range runs from the earliest clock pin inside the block to the latest.
 The earliest ``clk`` pins are the stage gates' and the SRAMs' (the stage
 gates see the clock at about 0.33 ns, but the model's range counts register
-and macro pins). The SRAMs' clock pins lead their channel registers by 0.79
-to 1.06 ns at the slow corner and 0.33 to 0.46 ns at the fast one in the
+and macro pins). The SRAMs' clock pins lead their channel registers by 0.67
+to 0.97 ns at the slow corner and 0.28 to 0.42 ns at the fast one in the
 flow's report after the tree. The mean arrival is taken with the sign-off
 constraints, so it includes the 5% derates and the input driver on each
-clock port. It is about 0.45 ns later than in release 1.2, because the stage
-gates and the units' own gates add a level to most paths of the tree.
+clock port. It is about 0.26 ns later than in release 1.2, because the stage
+gates and the units' own gates add a level to most paths of the tree, and
+0.19 ns earlier than in release 2.0, whose tree the tree builder made of
+buffers where release 2.1's is made mostly of inverters.
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block, so they need no budget against either
@@ -228,7 +233,7 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 023. Every clock gate's test enable is ``scan_en``, so every gate is
+run 027. Every clock gate's test enable is ``scan_en``, so every gate is
 open while the chains shift.
 
 ======  =================================  =========================  =====  ==================================
@@ -338,7 +343,7 @@ A request presented at clock edge n reaches the macro at edge n+2, and read
 data appears on ``bist_dout`` after edge n+5 and holds until the next read.
 A request may be presented every cycle. The interface specification gives
 the entry and exit of BIST mode. Release 1.1 requires BIST sessions of at
-least four cycles. Releases 1.2 and 2.0 serve a ``bist_en`` pulse of any
+least four cycles. Releases 1.2 to 2.1 serve a ``bist_en`` pulse of any
 length, one cycle included: the ready and valid flops take ``bist_en``
 straight from the port, so they fall at the first edge that samples it high.
 A tester should leave the block at least four cycles after ``bist_en`` rises
@@ -358,17 +363,18 @@ second supply, no change to the clocks. ``clk`` must keep running, since the
 block wakes from its ports on that clock.
 
 Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
-the final netlist with extracted parasitics (run 023):
+the final netlist with extracted parasitics (run 027):
 
 =============================  ==========  ==========  ==========
 window                         power       clock       sequential
 =============================  ==========  ==========  ==========
-busy, dump to last result      69.4 mW     18.0 mW     27.9 mW
-wait, last result to dump      1.53 mW     1.05 mW     0.47 mW
-epoch average                  7.61 mW     2.68 mW     3.37 mW
+busy, dump to last result      66.7 mW     15.7 mW     27.9 mW
+wait, last result to dump      1.41 mW     0.92 mW     0.47 mW
+epoch average                  7.24 mW     2.35 mW     3.36 mW
 =============================  ==========  ==========  ==========
 
-Leakage is 0.03 mW. An epoch takes about 7.6 uJ.
+Leakage is 0.03 mW, of which the spare cells draw 0.55 uW. An epoch takes
+about 7.2 uJ.
 
 The IR check takes the busy figure, the highest the block draws.
 
@@ -379,15 +385,15 @@ steps. Taking each stage at its share of the busy power, the steps are:
 edge   stage that starts          current          total
 =====  =========================  ===============  =======
 n      intake                     0.7 mA           0.7 mA
-n+1    sequencer                  3.9 mA           4.7 mA
-n+2    result, model unit,        9.1 mA           13.8 mA
+n+1    sequencer                  3.8 mA           4.4 mA
+n+2    result, model unit,        8.8 mA           13.2 mA
        reciprocal, C/N0
-n+3    lanes                      37.7 mA          51.4 mA
+n+3    lanes                      36.5 mA          49.6 mA
 =====  =========================  ===============  =======
 
 Edge n is the one that takes the first record. The clock tree to the stage
-gates and the always-on logic draw about 1.3 mA throughout. A wake by
-``bist_en`` starts all four stages at edge n+1, a step of 51.4 mA.
+gates and the always-on logic draw about 1.2 mA throughout. A wake by
+``bist_en`` starts all four stages at edge n+1, a step of 49.6 mA.
 
 The chip's grid and decoupling should carry the largest step at one edge
 without the block's rail falling by more than its IR share.
@@ -415,9 +421,9 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 023 measured 0.079%
-(0.95 mV) on the worst rail with these feed points, at the busy power of
-69.4 mW.
+so the chip must keep its share within what is left. Run 027 measured 0.089%
+(1.07 mV) on the worst rail with these feed points, at the busy power of
+66.7 mW.
 
 Fill and density
 ================
@@ -433,8 +439,9 @@ than 0.5 ns of setup slack at the slow corner: 2 um from such a wire on its
 own layer, and the wire's footprint grown by 1 um on the layers above and
 below. The lists come from the final timing (``fill_keepout_func.txt`` and
 ``fill_keepout_shift.txt`` beside the final database). Taken as grounded
-metal, the fill then costs 5 ps of setup and no hold (run 015), where the
-same fill without the keep-outs cost 0.306 ns. Any fill or wiring that the
+metal, the fill then costs 5 ps of setup and no hold (run 015), 15 ps of
+setup and no hold on release 2.1's layout (run 027, ``make fill-timing``),
+where the same fill without the keep-outs cost 0.306 ns. Any fill or wiring that the
 chip level adds over the block must keep the same distances from those
 nets, or be timed with the block's parasitics.
 

@@ -7,7 +7,7 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013, 016 to 020 and 023 to 026 are sign-off's
+flow's own; runs 006, 008, 012, 013, 016 to 020 and 023 to 028 are sign-off's
 (the ECO's configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
 grounded metal. Run 022's timing is the flow's final report and its power
@@ -49,4 +49,6 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 026   2026-12-22  e706711   SIGNOFF FAIL       +0.140    0         +0.014   0         0      2,277,237   026_spares_and_revision.rst
                             (electrical),
                             revision trial
+027   2026-12-22  9afab68   SIGNOFF PASS       +0.148    0         +0.073   0         0      2,279,062   027_release_2_1.rst
+028   2026-12-22  9afab68   release PASS       +0.148    0         +0.073   0         0      2,279,062   028_release_2_1_bars.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================

@@ -4,16 +4,16 @@ pfb,bench_cycles,45188
 pfb,bench_dump_to_result_cycles,14157
 pfb,bench_epoch_end_ns,198003
 pfb,bench_epoch_start_ns,101905
-pfb,cell_area_um2,2.2754e+06
+pfb,cell_area_um2,2.27906e+06
 pfb,core_area_um2,5.90329e+06
 pfb,die_area_um2,6.00956e+06
 pfb,excepted_endpoints,1366
 pfb,exceptions,11
-pfb,hold_slack_ns,0.048488
+pfb,hold_slack_ns,0.073332
 pfb,max_delays_ns,6.788
 pfb,period_ns,6.788
-pfb,power_mw,69.3871
-pfb,setup_slack_ns,0.125136
-pfb,synth_cells,93299
+pfb,power_mw,66.7251
+pfb,setup_slack_ns,0.148392
+pfb,synth_cells,93003
 pfb,timed_endpoints,93621
-pfb,wire_length_um,9.82275e+06
+pfb,wire_length_um,9.75884e+06
