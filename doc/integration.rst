@@ -315,10 +315,10 @@ on the high cell for a 1 and on the low cell for a 0; release 2.1 has 0x01.
 To set another value, move each changed bit's net to the other cell of its
 pair. ``make revision-trial REVISION_VALUE=0x03`` does that on a copy of the
 final layout and routes the two nets of each changed bit again; for 0x03
-(run 026) no cell moved, the router left only the final layout's markers
-(the pins' own at the notch's edge), every base layer of the streamed
-layout equalled the release's, and Metal2 to Metal5 and Via1 to Via4
-changed.
+on release 2.1's layout (run 028) no cell moved, the router left only the
+final layout's markers (the pins' own at the notch's edge), every base
+layer of the streamed layout equalled the release's, and Metal2 to Metal5
+and Via1 to Via4 changed, by under 1 um2 on each metal layer.
 
 BIST port
 =========

@@ -22,3 +22,21 @@ The cadence case's windows are partial runs of their own configurations and
 have no release bars of their own; run 027 gives them (epoch 7.241 mW with
 its goal passed, wait 1.411 mW). The kit's extra DRC rules and density
 deck were not run, as in every release since 1.1.
+
+Revision trial on the release layout
+====================================
+
+After the release bars, ``make revision-trial`` (``REVISION_VALUE`` 0x03)
+ran on the same build, whose final layout is release 2.1's::
+
+    revision: 0x01 -> 0x03, bits changed: 1, 2 nets to route
+    revision: no cell moved or changed, 0 antenna violations
+    PASS revision field: 16 tie cells fixed at (403.20, 1523.34), pairs side by side, value 0x03
+    COMPARE PASS: 10 base layers identical; metal and via layers that differ: 10/0 0.290 um2,
+      19/0 0.072 um2, 29/0 0.072 um2, 30/0 0.926 um2, 49/0 0.144 um2, 50/0 0.626 um2,
+      66/0 0.072 um2, 67/0 0.332 um2
+
+On the release layout the router changed less around the field than on the
+development layout of run 026: under 1 um2 on each of Metal2 to Metal5.
+The release's own database and GDS were not changed; the trial writes a
+copy.
