@@ -148,8 +148,9 @@ $(FILL_TIMING_OUT)/%.rpt: export FILL_TIMING_CORNER = $(lastword $(subst _, ,$(n
 
 # Hand-off views of the final layout and their checks
 export VIEWS_DIR = $(BUILD)/views
-VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pfb_fast.lib pfb_slow.spef \
-	pfb_fast.spef pfb_func.sdc pfb_shift.sdc)
+MODELS_DIR ?= $(VIEWS_DIR)/models
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pfb_fast.lib pfb_shift_slow.lib \
+	pfb_shift_fast.lib pfb_slow.spef pfb_fast.spef pfb_func.sdc pfb_shift.sdc)
 
 # Each view is read back by the tool that consumes it, and any warning fails.
 # The trial route from the notch may only warn of the kit's LEF58 rules that
@@ -157,7 +158,7 @@ VIEW_FILES = $(addprefix $(VIEWS_DIR)/,pfb.lef pfb.v pfb_power.v pfb_slow.lib pf
 # gcells.
 VIEW_CHECKS = $(addprefix $(VIEWS_DIR)/,check_abstract.log check_netlist.log check_liberty.log check_gds.log)
 
-views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt
+views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt $(MODELS_DIR)/compare.rpt
 	openroad -exit -no_splash -threads $(THREADS) flow/check_abstract.tcl > $(VIEWS_DIR)/check_abstract.log 2>&1 \
 		|| { tail -20 $(VIEWS_DIR)/check_abstract.log; exit 1; }
 	openroad -exit -no_splash -threads $(THREADS) flow/check_abutment.tcl > $(VIEWS_DIR)/check_abutment.log 2>&1 \
@@ -173,6 +174,40 @@ views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt
 	! grep -E '^(Warning|\[WARNING)' $(VIEW_CHECKS)
 	! grep -E '^\[WARNING' $(VIEWS_DIR)/check_abutment.log | grep -vE 'DRT-0349|GRT-0300|GRT-0115'
 	grep -h '^views:' $(VIEWS_DIR)/check_abstract.log $(VIEWS_DIR)/check_abutment.log $(filter-out %/check_abstract.log,$(VIEW_CHECKS))
+	cat $(MODELS_DIR)/compare.rpt
+
+# Timing models against the netlist, port by port: each side timed at each
+# corner under the same top-level conditions (flow/check_models.tcl), then
+# compared within the tolerance of the integration notes. The second
+# condition is a slower input edge and a heavier load than the SDC's.
+export MODELS_EDGE_SLEW = 0.25
+export MODELS_CLOCK_SLEW = 0.15
+export MODELS_EDGE_LOAD = 0.1
+
+$(MODELS_DIR)/netlist_%.txt: $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_%.spef flow/check_models.tcl
+	mkdir -p $(@D)
+	MODELS_SIDE=netlist MODELS_CORNER=$* MODELS_OUT=$@ sta -exit -no_splash -threads $(THREADS) flow/check_models.tcl \
+		> $(@D)/netlist_$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/netlist_$*.log; exit 1; }
+	! grep -E '^Warning' $(@D)/netlist_$*.log
+
+$(MODELS_DIR)/model_func_%.txt: $(VIEWS_DIR)/pfb_%.lib flow/check_models.tcl
+	mkdir -p $(@D)
+	MODELS_SIDE=model MODELS_MODE=func MODELS_CORNER=$* MODELS_OUT=$@ sta -exit -no_splash -threads $(THREADS) \
+		flow/check_models.tcl > $(@D)/model_func_$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/model_func_$*.log; exit 1; }
+	! grep -E '^Warning' $(@D)/model_func_$*.log
+
+$(MODELS_DIR)/model_shift_%.txt: $(VIEWS_DIR)/pfb_shift_%.lib flow/check_models.tcl
+	mkdir -p $(@D)
+	MODELS_SIDE=model MODELS_MODE=shift MODELS_CORNER=$* MODELS_OUT=$@ sta -exit -no_splash -threads $(THREADS) \
+		flow/check_models.tcl > $(@D)/model_shift_$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/model_shift_$*.log; exit 1; }
+	! grep -E '^Warning' $(@D)/model_shift_$*.log
+
+MODELS_TABLES = $(foreach corner,slow fast,$(MODELS_DIR)/netlist_$(corner).txt $(MODELS_DIR)/model_func_$(corner).txt \
+	$(MODELS_DIR)/model_shift_$(corner).txt)
+
+$(MODELS_DIR)/compare.rpt: $(MODELS_TABLES) scripts/compare_models.py
+	python3 scripts/compare_models.py $(MODELS_DIR) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	mv $@.tmp $@
 
 # Worst accumulate path of each lane at the slow corner, from the views
 $(VIEWS_DIR)/accumulate.rpt: $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_slow.spef flow/accumulate_report.tcl $(SDC_FILE)
@@ -189,11 +224,16 @@ $(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef: $(FINAL_DIR)/pfb.odb flow/views.
 	mkdir -p $(VIEWS_DIR)
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/$*.log)
 
+# The shift mode's models reuse the corner's parasitics
+$(VIEWS_DIR)/pfb_shift_%.lib: $(VIEWS_DIR)/pfb_%.spef flow/views.tcl flow/via_resistance.tcl flow/views.sdc $(SDC_FILE)
+	$(call layout,flow/views.tcl,$(VIEWS_DIR)/shift_$*.log)
+
 $(VIEWS_DIR)/pfb_%.sdc: $(VIEWS_DIR)/pfb_slow.spef $(VIEWS_DIR)/pfb_fast.spef flow/views.tcl $(SDC_FILE)
 	$(call layout,flow/views.tcl,$(VIEWS_DIR)/$*.log)
 
 $(VIEWS_DIR)/pfb.lef $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_power.v: export VIEWS_STEP = layout
 $(VIEWS_DIR)/pfb_%.lib $(VIEWS_DIR)/pfb_%.spef $(VIEWS_DIR)/pfb_%.sdc: export VIEWS_STEP = $*
+$(VIEWS_DIR)/pfb_shift_%.lib: export VIEWS_STEP = shift_$*
 
 # Equivalence of the placed netlist with the RTL
 equivalence: $(PLACE_DIR)/pfb.odb

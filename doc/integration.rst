@@ -81,6 +81,11 @@ timing model, slow     ``views/pfb_slow.lib``   OpenSTA   1.08 V, 125 C (SRAMs' 
                                                           driver, no derates, clocks propagated
 timing model, fast     ``views/pfb_fast.lib``   OpenSTA   1.32 V, -40 C (SRAMs' fast view at -55 C),
                                                           as above
+shift model, slow      ``views/pfb_shift_       OpenSTA   the shift mode: both clocks 40 ns from one
+                       slow.lib``                         source, ``scan_en`` and ``test_mode`` at 1;
+                                                          otherwise as the slow model
+shift model, fast      ``views/pfb_shift_       OpenSTA   the same at the fast corner
+                       fast.lib``
 netlist                ``views/pfb.v``          OpenSTA   no supplies and no fill cells
 netlist with supplies  ``views/pfb_power.v``    OpenROAD  ``VDD`` and ``VSS`` on every cell, fill cells
                                                           included
@@ -96,7 +101,11 @@ spare cells            ``views/pfb_spares*``    Python    list (``.txt``) and ma
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model takes the slow corner's
 clock-to-output times. The models carry no derate, so the top level puts its
-own 5% on their arcs. The read-back of run 027 gave these figures:
+own 5% on their arcs: they are written from the block's constraints without
+the derates, because the model writer put the constraints' derates into the
+input checks (not into the clock-to-output arcs), which made them up to
+288 ps (functional mode) tighter than the netlist at the slow corner before
+release 2.2 (run 029). The read-back of run 027 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -110,7 +119,7 @@ parasitics                             every driver annotated at both corners; 2
                                        revision field's unread tie cells), counted apart
 worst slack, func, slow / fast         setup +0.101 / +2.098 ns, hold +0.206 / +0.070 ns
 worst slack, shift, slow / fast        setup +16.252 / +18.428 ns, hold +0.206 / +0.070 ns
-``clk`` to ``res_valid``, slow / fast  model 4.196 / 1.673 ns, netlist 4.187 / 1.672 ns
+timing models against the netlist      every port bit, both modes and corners; see below
 GDS                                    top cell ``pfb``, 353 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
@@ -119,6 +128,106 @@ The netlist's slow setup slack reads 47 ps lower here than in sign-off
 (+0.148 ns in run 027). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
+
+Timing models against the netlist
+---------------------------------
+
+``make views`` times each model against the final netlist with its SPEF,
+port bit by port bit (``flow/check_models.tcl``, compared by
+``scripts/compare_models.py`` into ``views/models/compare.rpt``). In
+OpenSTA, the chip's timer, one session a corner times the netlist and one
+session a corner and mode times the model as the only cell of a top level.
+Both sides get the same top-level conditions, with no derate and no clock
+uncertainty on either: clocks on the two clock ports, propagated, at the
+functional periods (asynchronous to each other) or at 40 ns from one source
+in shift; ``scan_en`` and ``test_mode`` held as in the mode; each data port
+at delay 0 against its clock (``cfg_clk`` for the register port,
+``cfg_rst_n`` and ``scan_out[7]``, ``clk`` for the rest); in the functional
+mode no removal check on the resets, as the chip needs none (see Clocks
+and resets). Each mode is timed at two points of the models' tables:
+
+- ``sdc``: the block's own conditions, ``sg13g2_buf_4`` driving every
+  input, the clock ports included, and 20 fF on every output;
+- ``edge``: a slower edge and a heavier load that a chip can present,
+  0.25 ns on every data input, 0.15 ns on the clock ports and 0.1 pF on
+  every output, all between the tables' index points.
+
+For each input the compare takes the worst setup and hold slack, for each
+output the latest and earliest arrival (the clock-to-output), and for each
+clock the earliest and latest insertion delay to the block's clock pins
+(the models' clock tree arcs). A figure that one side has and the other
+has not fails, and so does a difference beyond:
+
+- 10 ps plus 1% of the netlist's figure, in either direction. The fixed
+  part covers the tables' interpolation between their index points and the
+  lumped load that a model pin shows in place of the port's wire; the
+  share covers the delay inside the block that each arc folds into one
+  table. For every figure that the chip times against the block's
+  margins, this stays under the block's own slack at sign-off (hold
+  +0.073 ns, setup +0.148 ns in release 2.1), so a chip that closes on the
+  models is still covered by the block's margin. The largest allowance, on
+  the latest clock-to-output at the slow corner (about 4.3 ns), is 53 ps.
+- 50 ps more where an input's check is pessimistic. The model writer folds
+  all the registers that an input reaches into one setup and one hold arc,
+  and pairs the earliest data with the latest clock among them, so such an
+  arc can be tighter than any single path by up to the spread of the clock
+  over those registers. ``cfg_clk``'s registers spread by 49 ps at the slow
+  corner (its insertion delay of 1.011 to 1.060 ns in the table of Clocks
+  and resets), and the register port's hold checks are up to 36 ps
+  pessimistic on that account. A model is never allowed to be optimistic by
+  more than the first bound.
+
+Run 029 gave, model minus netlist, the difference nearest its limit in
+each port group (the same in both modes unless two figures are given,
+func / shift), in ps, with its kind and direction:
+
+============  =====================================  =====================================
+group         slow corner                            fast corner
+============  =====================================  =====================================
+measurement   +2.9, hold, optimistic (edge)          +3.1 / +3.0, late, pessimistic
+aiding        +7.4 / +7.5, late ``aid_ready``,       +4.1, late ``aid_ready``,
+              pessimistic                            pessimistic
+result        +11.9, late ``res_valid``,             +4.4 / +4.3, late, pessimistic
+              pessimistic
+register      -36.0, hold ``reg_addr[8]``,           -16.3, hold ``reg_addr[8]``,
+              pessimistic                            pessimistic
+BIST          +7.6, late ``bist_dout``, pessimistic  +3.9 / +4.0, late, pessimistic
+scan          +16.0, hold ``scan_in[5]``,            +9.6, hold ``scan_in[5]``,
+              optimistic (allowed 17.5)              optimistic (allowed 14.4)
+reset         +2.1 / +0.9, setup / hold,             +1.7 / -1.7, setup / hold
+              optimistic
+clocks        +3.5, earliest ``clk`` insertion       +2.5, earliest ``clk`` insertion
+============  =====================================  =====================================
+
+9,944 figures were compared, all within their limits. ``scan_en`` and
+``test_mode`` have no arc on either side in either mode, since both modes
+hold them constant, and ``reg_addr[1:0]``, ``reg_wdata[31:24]`` and the
+removal of the resets in the functional mode have none on either side
+either (the register port is word-addressed, the upper data byte is
+unused). The scan inputs' hold at the block's own driver is the figure
+nearest its limit: the driver sees the 70 fF of the scan input's long wire
+as one load on the model's pin, where the netlist's timer sees the wire's
+resistance too. The compare fails on a model with one clock-to-output arc
+raised by 0.1 ns and on one with a port's setup and hold arcs removed
+(run 029).
+
+Timing the scan ports
+---------------------
+
+In shift the chip reads ``pfb_shift_slow.lib`` and ``pfb_shift_fast.lib``
+in place of the functional models, with both clock pins on one 25 MHz
+source, as ``views/pfb_shift.sdc`` has them. The shift models hold the
+setup and hold of every ``scan_in`` bit and the clock-to-output of every
+``scan_out`` bit, ``scan_out[7]`` against ``cfg_clk`` and the rest against
+``clk``, and their checks against the 40 ns clocks. ``scan_en`` and
+``test_mode`` are constant in both models, as in the block's own sign-off,
+where each of the two modes holds them (1 in shift, 0 in func): neither
+model times them, and the chip gives them no budget in these modes. The
+block defines no capture mode, so the change of ``scan_en`` between shift
+and capture is timed by neither the block nor its models; a chip that
+captures at speed needs a mode of its own for it. ``scan_en`` reaches every
+flop through a buffer tree of its own. The functional models time the scan
+outputs too, as ordinary outputs of ``clk`` and ``cfg_clk``.
 
 Accumulate report
 -----------------
@@ -499,8 +608,12 @@ power                                   glitches left out; over a whole epoch th
                                         estimate (run 025) leaves out glitches and
                                         capture cycles
 the abstract at a chip level            tried only with a stub of the correlator bank
-timing models                           checked on the clock-to-output of ``res_valid``
-                                        against the netlist, not arc by arc
+timing models                           checked port bit by port bit against the netlist
+                                        at two points of their tables; the points
+                                        between and beyond were not compared, and a
+                                        chip whose ports see slower edges or heavier
+                                        loads than 0.25 ns and 0.1 pF should check its
+                                        own conditions the same way
 spare cells in a fix                    no functional fix was made with the spares; the
                                         spare check holds their kinds, places, ties and
                                         reach, and the revision trial (run 026) moves

@@ -703,6 +703,52 @@ and stops with it. The lead also widens the window of the
 5.3 to 5.6 ns read path, at the cost of the macros' input setup, where they
 have about 5 ns to spare.
 
+The tree's plan, with the figures that the layout holds it to:
+
+- Gates at the root. The ``clk`` port's first cells drive the four stage
+  gates and the always-on flops; each stage gate heads its own subtree. The
+  spare clock gates and spare flops are no part of the tree: their clock
+  pins are tied low.
+- Kinds of driver. The tree is built of inverters (``sg13g2_inv_1`` to
+  ``sg13g2_inv_16``), with buffers (``sg13g2_buf_1`` to ``sg13g2_buf_16``)
+  where the tree builder needs a non-inverting stage, as at the root's long
+  wires. The flow names both lists (``CTS_CELLS``); the macros' two-buffer
+  branches use ``sg13g2_buf_8``.
+- Skew. No skew on purpose (``CTS_USEFUL_SKEW`` = 0) beyond the macros'
+  designed lead: port budgets count from the mean register arrival, and a
+  trial of skew on purpose found nothing to gain (run 029). The tree's own
+  skew, with the tree builder's reserve for routing, stays within 200 ps
+  (``CTS_MAX_SKEW``); at the tree stage it is 144 ps.
+- Levels and latency. 14 to 19 levels from the port to the ``clk``
+  registers, latency 2.21 to 2.35 ns at the slow corner in the tree
+  builder's report, and a mean register arrival of at most 2.5 ns at the
+  slow corner with the sign-off constraints (2.41 ns in release 2.1). That
+  is the insertion delay that the chip's clock balances against, so a lower
+  one leaves the chip less to balance; the timing models' clock tree arcs
+  and the integration notes give the figures, from the earliest clock pin
+  (the SRAMs' and the stage gates') to the latest.
+
+Why inverters: on release 2.1's placement, with one input changed at a
+time (run 029), the inverter tree took 41.5 mW of clock power at the tree
+stage (default activity, slow corner) against 51.4 mW for a tree of buffers
+alone, 0.25 to 0.30 ns less latency (2.21 to 2.35 ns against 2.46 to
+2.65 ns), 144 ps of skew against 189 ps, and left +0.270 ns of slow setup
+slack after the step's repair against +0.177 ns. Run 025 found that the
+wire to the sinks holds most of the tree's power; the inverter tree's wire
+is 3% longer (726 mm against 705 mm), but its cells take 10.7 mW of
+internal power against 25.2 mW. The price is depth: paths to two
+registers can differ by up to 21 cells, which a flat derate, as in
+sign-off, does not charge, but a derate by depth would.
+
+The choice is named in the flow because left to itself the tree builder
+took it from incidental parts of the netlist (run 029): the spare flops,
+whose clock pins are tied low, turned its skew on purpose off, and the
+spare clock gates turned its inverters on; without spares it built release
+2.0's tree of buffers. With ``CTS_CELLS`` and ``CTS_USEFUL_SKEW`` set it
+builds an inverter tree with or without the spares and with or without the
+held port nets, and on release 2.1's placement the same tree as release
+2.1, cell for cell.
+
 Spare cells
 -----------
 

@@ -84,6 +84,13 @@ export SPARE_LIST = $(PLACE_DIR)/spares.txt
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 80
 export CTS_MAX_SKEW = 0.2
+# The tree's cells and its skew on purpose are named, not left to the tree
+# builder's reading of the netlist (specification, "Clock tree"): inverters
+# for the tree, buffers where it needs them, and no skew on purpose beyond
+# the macros' designed lead.
+export CTS_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 \
+	sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_USEFUL_SKEW = 0
 export MACRO_CLOCK_LEAD = 1.0
 export MACRO_CLOCK_BUFFER = sg13g2_buf_8
 export HOLD_MARGIN = 0.03

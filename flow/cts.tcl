@@ -64,9 +64,14 @@ foreach inst $macros {
 # Leaves drive at most eight pins, the kit's fanout limit, which binds
 # clock nets too. A leaf's sinks lie within CTS_CLUSTER_DIAMETER, so that no
 # leaf net reaches around the notch's inner corner, where the wire's way is
-# far longer than the span that the tree builder sees.
+# far longer than the span that the tree builder sees. The cells come from
+# CTS_CELLS and the skew on purpose from CTS_USEFUL_SKEW, because left to
+# itself the tree builder chose both from incidental parts of the netlist:
+# the spare flops turned its skew on purpose off and the spare clock gates
+# turned inverters on (run 029).
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW) \
-    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) -buf_list $::env(CTS_CELLS) \
+    -useful_skew $::env(CTS_USEFUL_SKEW)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_taps.tcl

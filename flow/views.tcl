@@ -1,6 +1,8 @@
 # Hand-off views of the final layout, one step a session
-# Steps: layout (abstract and netlists), slow and fast (parasitics and timing
-# model of that corner), func and shift (constraints of that mode).
+# Steps: layout (abstract and netlists), slow and fast (parasitics and the
+# functional mode's timing model at that corner), shift_slow and shift_fast
+# (the shift mode's timing model on that corner's parasitics), func and shift
+# (constraints of that mode).
 
 set step $::env(VIEWS_STEP)
 set out $::env(VIEWS_DIR)
@@ -16,6 +18,8 @@ foreach lef $::env(SRAM_LEFS) {
 # with both the fast model takes the slow corner's clock-to-output times.
 if {$step in {slow fast}} {
     set corners $step
+} elseif {[regexp {^shift_(slow|fast)$} $step -> corner]} {
+    set corners $corner
 } else {
     set corners {slow fast}
 }
@@ -186,6 +190,19 @@ if {$step eq "layout"} {
     report_checks -path_delay max -group_path_count 1 -format end -digits 3
     report_checks -path_delay min -group_path_count 1 -format end -digits 3
     write_timing_model -library_name pfb_$step $out/pfb_$step.lib
+
+} elseif {[regexp {^shift_(slow|fast)$} $step -> corner]} {
+    source flow/via_resistance.tcl
+
+    # Timing model of the shift mode, on the parasitics of the corner's step
+    read_spef $out/pfb_$corner.spef
+    set ::clock_tree_built 1
+    set SIGNOFF_MODE shift
+    read_sdc flow/views.sdc
+    set_propagated_clock [all_clocks]
+    report_checks -path_delay max -group_path_count 1 -format end -digits 3
+    report_checks -path_delay min -group_path_count 1 -format end -digits 3
+    write_timing_model -library_name pfb_shift_$corner $out/pfb_shift_$corner.lib
 
 } else {
     # Mode constraints

@@ -78,9 +78,10 @@ free spot within 150 um and were left to those. That is 2,970 spare cells.
 Three things came up on the way, each fixed in the flow:
 
 - Electrical repair in the placement step removed four of the revision
-  field's tie cells as redundant (RSZ-9910, "tie cells whose loads a
-  neighbour serves"). The field's cells and nets are now dont_touch from the
-  start of the placement step.
+  field's tie cells, reporting them as redundant because a neighbouring tie
+  cell could serve their loads (the step's own lines are in tools/). The
+  field's cells and nets are now dont_touch from the start of the placement
+  step.
 - A first lattice of 200 um pitch with a square layout left the corners of
   each square 200 um from every point, more than the placement's 190 um,
   and the coverage pass then added 87 clusters. The lattice with every other

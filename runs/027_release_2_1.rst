@@ -61,15 +61,19 @@ Causes of what moved:
   to 85,649. Placed cells rose by 2,071: 2,970 spares, fewer repair
   buffers.
 - Power. The busy power fell by 2.7 mW, 2.3 mW of it in the clock. The
-  tree builder reported that it would set no skew on purpose (CTS-0925,
-  hold at a clock gate or a port not checked or not mendable), where
-  release 2.0's build had weighed it (CTS-0911), and built the ``clk`` tree
+  tree builder reported that it would set no skew on purpose, because hold
+  at a clock gate or a port was not checked or could not be mended, where
+  release 2.0's build had weighed skew on purpose and found nothing to gain
+  (the tree step's own lines of both builds are in tools/), and built the
+  ``clk`` tree
   mostly of inverters (7,367 of its 7,960 cells with clock names, against
   release 2.0's tree of buffers alone), 14 to 19 levels deep against 11 to
   14, with 2.21 to 2.35 ns of latency against 2.34 to 2.48 ns. Release
   2.1 first shows that report with the spares in place, before the port
   nets were held (run 026), so the fixed and dont_touch spare clock gates
-  most likely set it off; no run isolated that. Spare cells do not switch:
+  most likely set it off; no run isolated that here (run 029 did later: the
+  spare flops turned the skew on purpose off and the spare clock gates
+  turned the inverters on). Spare cells do not switch:
   their leakage is 0.55 uW.
 - Slack. Setup rose by 23 ps and hold by 25 ps on the new netlist and tree.
   The fast corner's worst hold path is ``meas_data[53]`` into the intake's
