@@ -25,7 +25,7 @@ KINDS = ("setup", "hold", "late", "early", "insertion_early", "insertion_late")
 
 # Tolerance (integration notes, "Timing models against the netlist"): a
 # fixed part for the tables' interpolation and a part that grows with the
-# figure, in either direction. An input's setup or hold check may also be
+# arc, in either direction. An input's setup or hold check may also be
 # pessimistic by up to INPUT_FOLD more, because the model folds all the
 # registers that the input reaches into one arc, pairing the earliest data
 # with the latest clock among them; it may never be optimistic by more
@@ -82,6 +82,21 @@ def read_table(path, side, corner, figures, problems):
             problems.append(f"{path}:{number}: second line for {key}")
             continue
         figures[side][key] = None if value == "none" else float(value)
+
+
+# The share is taken of the arc that a figure stands for: an output's
+# arrival, an insertion delay, a hold slack's size (the hold arc at delay 0)
+# and, for setup, the period less the slack (the setup arc). The periods and
+# the ports' clocks are those of flow/check_models.tcl.
+PERIODS = {("func", "clk"): 6.788, ("func", "cfg_clk"): 20.0, ("shift", "clk"): 40.0, ("shift", "cfg_clk"): 40.0}
+CFG_CLK_PORT = re.compile(r"^(reg_(req|we|addr|wdata|ack|rdata)(\[\d+\])?|scan_out\[7\]|cfg_rst_n)$")
+
+
+def arc_of(mode, kind, port, figure):
+    if kind == "setup":
+        clock = "cfg_clk" if CFG_CLK_PORT.match(port) else "clk"
+        return PERIODS[(mode, clock)] - figure
+    return figure
 
 
 def tolerance(reference):
@@ -145,7 +160,7 @@ def main():
             continue
         count["compared"] += 1
         difference = model - netlist
-        limit = limit_for(kind, difference, netlist)
+        limit = limit_for(kind, difference, arc_of(mode, kind, port, netlist))
         if not math.isfinite(difference) or abs(difference) > limit:
             failures.append(f"{corner} {mode} {condition} {kind} {port}: model {model:.4f}, netlist {netlist:.4f}, "
                             f"difference {difference * 1000:+.1f} ps ({direction(kind, difference) or 'insertion'}), "
@@ -156,7 +171,7 @@ def main():
             worst[slot] = (difference, limit, condition, kind, port)
 
     print("Timing models against the netlist: model minus netlist, worst by port group, mode and corner")
-    print(f"tolerance {TOLERANCE_FIXED * 1000:.0f} ps + {TOLERANCE_SHARE * 100:.0f}% of the netlist's figure, "
+    print(f"tolerance {TOLERANCE_FIXED * 1000:.0f} ps + {TOLERANCE_SHARE * 100:.0f}% of the netlist's arc, "
           f"and {INPUT_FOLD * 1000:.0f} ps more where an input check is pessimistic")
     print("worst: the difference nearest its limit; neither: figures that both sides leave without a path")
     print()
