@@ -8,13 +8,16 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 2.1 (commit 9afab68, run 027) is the one to
+ports and registers). Release 2.2 (commit ac6b380, run 030) is the one to
 integrate. It has the outline, pins, ports, supplies and feed points of
-releases 1.0 to 2.0, the idle state and clock gates of release 2.0, and a
-new layout inside them that adds spare cells and a revision field set in
-metal (`Spare cells and the revision field`_). Figures come from run 027,
-``make signoff`` on a clean checkout of that commit, unless a row names
-another run. Run 009 gives the commands behind the views and their checks.
+releases 1.0 to 2.0, the idle state and clock gates of release 2.0, and
+release 2.1's layout inside them with spare cells and a revision field set
+in metal (`Spare cells and the revision field`_), now built with the clock
+tree's cells and skew named in the flow. Its timing models are written
+without derates, come for both modes, and are checked against the netlist
+port by port (`Timing models against the netlist`_). Figures come from run
+030, ``make signoff`` on a clean checkout of that commit, unless a row names
+another run; every figure of the layout equals release 2.1's (run 027). Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
 ================
@@ -51,14 +54,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 027 found exactly
+holds this for every datatype, fill included, and in run 030 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 027 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 030 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -105,7 +108,7 @@ own 5% on their arcs: they are written from the block's constraints without
 the derates, because the model writer put the constraints' derates into the
 input checks (not into the clock-to-output arcs), which made them up to
 288 ps (functional mode) tighter than the netlist at the slow corner before
-release 2.2 (run 029). The read-back of run 027 gave these figures:
+release 2.2 (run 029). The read-back of run 030 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -125,7 +128,7 @@ GDS                                    top cell ``pfb``, 353 cell definitions, b
 =====================================  ===================================================
 
 The netlist's slow setup slack reads 47 ps lower here than in sign-off
-(+0.148 ns in run 027). The views' parasitics come from the layout flow's
+(+0.148 ns in run 030). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
 
@@ -158,11 +161,14 @@ clock the earliest and latest insertion delay to the block's clock pins
 (the models' clock tree arcs). A figure that one side has and the other
 has not fails, and so does a difference beyond:
 
-- 10 ps plus 1% of the netlist's figure, in either direction. The fixed
-  part covers the tables' interpolation between their index points and the
-  lumped load that a model pin shows in place of the port's wire; the
-  share covers the delay inside the block that each arc folds into one
-  table. For every figure that the chip times against the block's
+- 10 ps plus 1% of the netlist's arc, in either direction: of the
+  arrival for an output, of the insertion delay for a clock, of the hold
+  slack's size for a hold check (the hold arc, at an input delay of 0) and
+  of the period less the slack for a setup check (the setup arc). The
+  fixed part covers the tables' interpolation between their index points
+  and the lumped load that a model pin shows in place of the port's wire;
+  the share covers the delay inside the block that each arc folds into
+  one table. For every figure that the chip times against the block's
   margins, this stays under the block's own slack at sign-off (hold
   +0.073 ns, setup +0.148 ns in release 2.1), so a chip that closes on the
   models is still covered by the block's margin. The largest allowance, on
@@ -184,18 +190,16 @@ func / shift), in ps, with its kind and direction:
 ============  =====================================  =====================================
 group         slow corner                            fast corner
 ============  =====================================  =====================================
-measurement   +2.9, hold, optimistic (edge)          +3.1 / +3.0, late, pessimistic
-aiding        +7.4 / +7.5, late ``aid_ready``,       +4.1, late ``aid_ready``,
-              pessimistic                            pessimistic
-result        +11.9, late ``res_valid``,             +4.4 / +4.3, late, pessimistic
+measurement   +2.9, hold, optimistic (edge)          +3.1, setup, optimistic
+aiding        +7.4 / +7.5, late ``aid_ready``,       +2.7, setup, optimistic
               pessimistic
+result        +3.1, setup ``res_ready``, optimistic  +2.1, setup ``res_ready``, optimistic
 register      -36.0, hold ``reg_addr[8]``,           -16.3, hold ``reg_addr[8]``,
               pessimistic                            pessimistic
-BIST          +7.6, late ``bist_dout``, pessimistic  +3.9 / +4.0, late, pessimistic
+BIST          +3.0, setup ``bist_en``, optimistic    +2.9, setup, optimistic
 scan          +16.0, hold ``scan_in[5]``,            +9.6, hold ``scan_in[5]``,
               optimistic (allowed 17.5)              optimistic (allowed 14.4)
-reset         +2.1 / +0.9, setup / hold,             +1.7 / -1.7, setup / hold
-              optimistic
+reset         +2.1 / +2.4, setup, optimistic         +1.7 / +1.2, setup, optimistic
 clocks        +3.5, earliest ``clk`` insertion       +2.5, earliest ``clk`` insertion
 ============  =====================================  =====================================
 
@@ -208,8 +212,8 @@ unused). The scan inputs' hold at the block's own driver is the figure
 nearest its limit: the driver sees the 70 fF of the scan input's long wire
 as one load on the model's pin, where the netlist's timer sees the wire's
 resistance too. The compare fails on a model with one clock-to-output arc
-raised by 0.1 ns and on one with a port's setup and hold arcs removed
-(run 029).
+raised by 0.1 ns, on one with a port's setup and hold arcs removed, and on
+one with a port's hold arc lowered by 30 ps (run 029).
 
 Timing the scan ports
 ---------------------
@@ -237,7 +241,7 @@ Accumulate report
 accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
 5% derates and 200 ps setup uncertainty from the SDC), and lists the start
 and end points, arrival, required time, slack, the slack of the closed loop
-from the accumulator back into itself, and the path's main stages. Run 027
+from the accumulator back into itself, and the path's main stages. Run 030
 gave:
 
 ::
@@ -271,7 +275,7 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-027:
+030:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
@@ -291,8 +295,12 @@ flow's report after the tree. The mean arrival is taken with the sign-off
 constraints, so it includes the 5% derates and the input driver on each
 clock port. It is about 0.26 ns later than in release 1.2, because the stage
 gates and the units' own gates add a level to most paths of the tree, and
-0.19 ns earlier than in release 2.0, whose tree the tree builder made of
-buffers where release 2.1's is made mostly of inverters.
+0.19 ns earlier than in release 2.0, whose tree was made of buffers where
+release 2.1's and 2.2's are made mostly of inverters. From release 2.2 the
+flow names the tree's cells and sets no skew on purpose (specification,
+"Clock tree"), so the insertion delay no longer hangs on incidental parts
+of the netlist; a tree of buffers alone on the same placement had 0.25 to
+0.30 ns more latency (run 029).
 
 ``rst_n`` and ``cfg_rst_n`` are asserted asynchronously and released through
 synchronizers inside the block, so they need no budget against either
@@ -342,7 +350,7 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 027. Every clock gate's test enable is ``scan_en``, so every gate is
+run 030. Every clock gate's test enable is ``scan_en``, so every gate is
 open while the chains shift.
 
 ======  =================================  =========================  =====  ==================================
@@ -472,7 +480,8 @@ second supply, no change to the clocks. ``clk`` must keep running, since the
 block wakes from its ports on that clock.
 
 Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
-the final netlist with extracted parasitics (run 027):
+the final netlist with extracted parasitics (run 030; release 2.1's run
+027 gave the same):
 
 =============================  ==========  ==========  ==========
 window                         power       clock       sequential
@@ -530,7 +539,7 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 027 measured 0.089%
+so the chip must keep its share within what is left. Run 031 measured 0.089%
 (1.07 mV) on the worst rail with these feed points, at the busy power of
 66.7 mW.
 
@@ -549,7 +558,8 @@ own layer, and the wire's footprint grown by 1 um on the layers above and
 below. The lists come from the final timing (``fill_keepout_func.txt`` and
 ``fill_keepout_shift.txt`` beside the final database). Taken as grounded
 metal, the fill then costs 5 ps of setup and no hold (run 015), 15 ps of
-setup and no hold on release 2.1's layout (run 027, ``make fill-timing``),
+setup and no hold on release 2.1's layout, which is release 2.2's (runs
+027 and 030, ``make fill-timing``),
 where the same fill without the keep-outs cost 0.306 ns. Any fill or wiring that the
 chip level adds over the block must keep the same distances from those
 nets, or be timed with the block's parasitics.

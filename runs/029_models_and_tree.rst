@@ -142,7 +142,7 @@ group is in the integration notes). Two findings shaped the limits:
 Each netlist session takes about five minutes a corner at four threads,
 most of it in the per-port path searches; the model sessions take seconds.
 
-Seen to fail. Two models were edited from the slow functional model and
+Seen to fail. Three models were edited from the slow functional model and
 timed in place of it, with the other tables unchanged:
 
 - ``res_valid``'s first clock-to-output arc raised by 0.100 ns in every
@@ -151,6 +151,15 @@ timed in place of it, with the other tables unchanged:
   52.5 ps).
 - ``meas_data[5]``'s setup and hold arcs removed: FAIL, 4 figures one-sided
   (the netlist has setup and hold at both conditions, the model none).
+- ``meas_data[7]``'s hold arc lowered by 30 ps in every entry: FAIL, 2
+  figures beyond tolerance (hold +30.3 ps optimistic at the slower edge and
+  +26.8 ps at the SDC's conditions, allowed 25.1 and 26.3 ps).
+
+The first compare took its tolerance's share of the figure itself, so a
+setup slack of 40 ns in the shift mode was allowed over 400 ps. The share
+is now of the arc that the figure stands for (for setup, the period less
+the slack); the allowances for setup fell to 10 to 16 ps, and the three
+edited models fail as above.
 
 Run messages
 ============

@@ -7,7 +7,7 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013, 016 to 020 and 023 to 028 are sign-off's
+flow's own; runs 006, 008, 012, 013, 016 to 020, 023 to 028, 030 and 031 are sign-off's
 (the ECO's configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
 grounded metal. Run 022's timing is the flow's final report and its power
@@ -51,4 +51,8 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
                             revision trial
 027   2026-12-22  9afab68   SIGNOFF PASS       +0.148    0         +0.073   0         0      2,279,062   027_release_2_1.rst
 028   2026-12-22  9afab68   release PASS       +0.148    0         +0.073   0         0      2,279,062   028_release_2_1_bars.rst
+029   2026-12-22  ac6b380   tree stage,        n/a       n/a       n/a      n/a       n/a    n/a         029_models_and_tree.rst
+                            model check
+030   2026-12-22  ac6b380   SIGNOFF PASS       +0.148    0         +0.073   0         0      2,279,062   030_release_2_2.rst
+031   2026-12-22  ac6b380   release PASS       +0.148    0         +0.073   0         0      2,279,062   031_release_2_2_bars.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
