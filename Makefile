@@ -183,20 +183,24 @@ views: $(VIEW_FILES) $(FINAL_DIR)/pfb.gds $(VIEWS_DIR)/accumulate.rpt $(MODELS_D
 export MODELS_EDGE_SLEW = 0.25
 export MODELS_CLOCK_SLEW = 0.15
 export MODELS_EDGE_LOAD = 0.1
+# Models for a chip with another derate than the block's (a fraction, such
+# as 0.08; integration notes, "Hand-off views"), written into a folder of
+# their own: make views MODELS_DERATE=0.08 VIEWS_DIR=build/views_8
+export MODELS_DERATE ?=
 
-$(MODELS_DIR)/netlist_%.txt: $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_%.spef flow/check_models.tcl
+$(MODELS_DIR)/netlist_%.txt: $(VIEWS_DIR)/pfb.v $(VIEWS_DIR)/pfb_%.spef flow/check_models.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	MODELS_SIDE=netlist MODELS_CORNER=$* MODELS_OUT=$@ sta -exit -no_splash -threads $(THREADS) flow/check_models.tcl \
 		> $(@D)/netlist_$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/netlist_$*.log; exit 1; }
 	! grep -E '^Warning' $(@D)/netlist_$*.log
 
-$(MODELS_DIR)/model_func_%.txt: $(VIEWS_DIR)/pfb_%.lib flow/check_models.tcl
+$(MODELS_DIR)/model_func_%.txt: $(VIEWS_DIR)/pfb_%.lib flow/check_models.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	MODELS_SIDE=model MODELS_MODE=func MODELS_CORNER=$* MODELS_OUT=$@ sta -exit -no_splash -threads $(THREADS) \
 		flow/check_models.tcl > $(@D)/model_func_$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/model_func_$*.log; exit 1; }
 	! grep -E '^Warning' $(@D)/model_func_$*.log
 
-$(MODELS_DIR)/model_shift_%.txt: $(VIEWS_DIR)/pfb_shift_%.lib flow/check_models.tcl
+$(MODELS_DIR)/model_shift_%.txt: $(VIEWS_DIR)/pfb_shift_%.lib flow/check_models.tcl $(SDC_FILE)
 	mkdir -p $(@D)
 	MODELS_SIDE=model MODELS_MODE=shift MODELS_CORNER=$* MODELS_OUT=$@ sta -exit -no_splash -threads $(THREADS) \
 		flow/check_models.tcl > $(@D)/model_shift_$*.log 2>&1 || { rm -f $@; tail -20 $(@D)/model_shift_$*.log; exit 1; }

@@ -5,10 +5,11 @@ PFB plan review table
 The plan was reviewed by reading, before design work, against the
 requirements. Each row gives the failing case that the review worked through,
 its severity, what the design does about it, and the test or run that covers
-it. Rows R16 to R20 come from a second reading of the plan, and rows R21 to
+it. Rows R16 to R20 come from a second reading of the plan, rows R21 to
 R25 from a reading of release 2.0's power architecture (the idle state and
 the clock gates), which also ran the RTL against a copy with the stage gates
-held open. The bench runs
+held open, and rows R26 and R27 from a reading of release 2.2's timing
+models and scan timing against the way a chip times them. The bench runs
 are the ``+case=`` runs of ``design.json``; model tests are in
 ``model/test_model.py``.
 
@@ -220,3 +221,28 @@ are the ``+case=`` runs of ``design.json``; model tests are in
      - minor
      - Corrected in the specification, "Power and the idle state".
      - reading.
+   * - R26
+     - The timing models carry no derate, and the integration notes ask the
+       chip to put its own 5% on them; but the chip's timer derates a
+       model's delay arcs only, not its setup and hold checks, so every
+       input is timed without variation inside the block, up to 284 ps
+       optimistic at the slow corner.
+     - serious
+     - The models carry the block's derates in their input checks again,
+       and their delay arcs nominal; the integration notes say what the
+       chip sets on the model and what it must not (a ``-cell_check``
+       derate). The model check times both sides under the chip's derate.
+     - ``make views`` model check, which fails on release 2.2's models;
+       run 032.
+   * - R27
+     - ``scan_en`` is held at 1 in shift and 0 in func, so the change
+       between shift and capture at the shift clock is timed nowhere, and
+       the chip has no budget for it.
+     - moderate
+     - The shift mode leaves ``scan_en`` free: sign-off times its tree and
+       the capture paths at both corners, the shift models carry its arcs,
+       and a capture cycle pulses one clock alone. The one scan enable on
+       the port's own net, which missed hold by 9 ps at the fast corner,
+       moves behind the port buffer in the ECO stage.
+     - sign-off ``slack``, ``electrical`` and ``crossings`` in shift;
+       model check; runs 032 and 033.

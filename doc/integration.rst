@@ -8,16 +8,22 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 2.2 (commit ac6b380, run 030) is the one to
+ports and registers). Release 2.3 (the commit of run 033) is the one to
 integrate. It has the outline, pins, ports, supplies and feed points of
 releases 1.0 to 2.0, the idle state and clock gates of release 2.0, and
 release 2.1's layout inside them with spare cells and a revision field set
-in metal (`Spare cells and the revision field`_), now built with the clock
-tree's cells and skew named in the flow. Its timing models are written
-without derates, come for both modes, and are checked against the netlist
-port by port (`Timing models against the netlist`_). Figures come from run
-030, ``make signoff`` on a clean checkout of that commit, unless a row names
-another run; every figure of the layout equals release 2.1's (run 027). Run 009 gives the commands behind the views and their checks.
+in metal (`Spare cells and the revision field`_), built with the clock
+tree's cells and skew named in the flow (release 2.2). Release 2.3 changes
+the wiring of one net: ``scan_en``'s port drives its port buffer alone
+again, in metal and via only (`Timing the scan ports`_). Its timing models
+carry the block's derates in their input checks, so that a chip that times
+them under its own OCV sees each arc derated once; they come for both
+modes, the shift mode's with ``scan_en`` free, and are checked against the
+netlist port by port under that OCV (`Timing models against the
+netlist`_). Release 2.2's models are optimistic at every input under the
+chip's derate and are replaced. Figures come from run 033, ``make
+signoff`` on a clean checkout of that commit, unless a row names another
+run. Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
 ================
@@ -81,12 +87,14 @@ view                   file                     read by   assumes
 layout                 ``final/pfb.gds``        KLayout   the kit's cell and SRAM layouts are merged in
 abstract               ``views/pfb.lef``        OpenROAD  the kit's technology LEF (its ``OVERLAP`` layer)
 timing model, slow     ``views/pfb_slow.lib``   OpenSTA   1.08 V, 125 C (SRAMs' slow view), no input
-                                                          driver, no derates, clocks propagated
+                                                          driver, the block's 5% derates in the input
+                                                          checks, clock-to-output and clock tree arcs
+                                                          nominal, clocks propagated
 timing model, fast     ``views/pfb_fast.lib``   OpenSTA   1.32 V, -40 C (SRAMs' fast view at -55 C),
                                                           as above
 shift model, slow      ``views/pfb_shift_       OpenSTA   the shift mode: both clocks 40 ns from one
-                       slow.lib``                         source, ``scan_en`` and ``test_mode`` at 1;
-                                                          otherwise as the slow model
+                       slow.lib``                         source, ``test_mode`` at 1, ``scan_en``
+                                                          free; otherwise as the slow model
 shift model, fast      ``views/pfb_shift_       OpenSTA   the same at the fast corner
                        fast.lib``
 netlist                ``views/pfb.v``          OpenSTA   no supplies and no fill cells
@@ -103,12 +111,42 @@ spare cells            ``views/pfb_spares*``    Python    list (``.txt``) and ma
 
 Each timing model is written in a session with only its own corner loaded,
 because with both corners loaded the fast model takes the slow corner's
-clock-to-output times. The models carry no derate, so the top level puts its
-own 5% on their arcs: they are written from the block's constraints without
-the derates, because the model writer put the constraints' derates into the
-input checks (not into the clock-to-output arcs), which made them up to
-288 ps (functional mode) tighter than the netlist at the slow corner before
-release 2.2 (run 029). The read-back of run 030 gave these figures:
+clock-to-output times.
+
+The models are made for a chip that times them under its own OCV with the
+block's 5% (the four ``set_timing_derate`` lines of ``flow/pfb.sdc``:
+``-early 0.95`` and ``-late 1.05``, each on ``-cell_delay`` and
+``-net_delay``). In OpenSTA, the chip's timer, such a derate (or one with
+no type) scales a model's clock-to-output arcs and leaves its setup and
+hold check arcs and its clock tree arcs as they are. The model writer, for
+its part, puts the constraints' derates into the input checks and leaves
+the clock-to-output and clock tree arcs nominal. So each model carries:
+
+- input setup and hold checks with the block's derates inside: the data
+  path from the pin late (or early) by 5%, the clock path to the same
+  register early (or late) by 5%;
+- nominal clock-to-output arcs, which the chip's derate scales;
+- nominal clock tree arcs (the insertion delay), for the chip's tree to
+  balance against.
+
+On the model's instance the chip sets nothing of its own beyond its
+derate on cell and net delays, which reaches the block's clock-to-output
+arcs and the chip's wires to the pins. It must not set a ``-cell_check``
+derate there: that scales each check's value (data less clock plus the
+register's setup or hold) and not the two paths, so it would derate the
+block's paths a second time where the check is positive and loosen it
+where it is negative (by up to 97 ps at the slow corner, run 032). Models
+for another derate are written by ``make views MODELS_DERATE=0.08
+VIEWS_DIR=build/views_8`` (the fraction in place of 0.05), which
+``flow/views.sdc`` puts into the SDC's four lines and the model check sets
+at the top level alike.
+
+Release 2.2's models were written without the derates, so under the chip's
+derate their input checks were nominal: optimistic by up to 207 ps
+(``meas_data[120]`` setup) and 284 ps (``rst_n`` setup) at the slow corner
+against the netlist under the same derate, 6,120 of 9,944 figures beyond
+the model check's tolerance (run 032). Release 2.1's models carried the
+derates as release 2.3's do. The read-back of run 033 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -140,14 +178,23 @@ port bit by port bit (``flow/check_models.tcl``, compared by
 ``scripts/compare_models.py`` into ``views/models/compare.rpt``). In
 OpenSTA, the chip's timer, one session a corner times the netlist and one
 session a corner and mode times the model as the only cell of a top level.
-Both sides get the same top-level conditions, with no derate and no clock
-uncertainty on either: clocks on the two clock ports, propagated, at the
-functional periods (asynchronous to each other) or at 40 ns from one source
-in shift; ``scan_en`` and ``test_mode`` held as in the mode; each data port
-at delay 0 against its clock (``cfg_clk`` for the register port,
-``cfg_rst_n`` and ``scan_out[7]``, ``clk`` for the rest); in the functional
-mode no removal check on the resets, as the chip needs none (see Clocks
-and resets). Each mode is timed at two points of the models' tables:
+Both sides get the same top-level conditions: clocks on the two clock
+ports, propagated, at the functional periods (asynchronous to each other)
+or at 40 ns from one source in shift; ``scan_en`` and ``test_mode`` at 0 in
+the functional mode, ``test_mode`` at 1 and ``scan_en`` free in shift, as
+the block's constraints have them; each data port at delay 0 against its
+clock (``cfg_clk`` for the register port, ``cfg_rst_n`` and
+``scan_out[7]``, ``clk`` for the rest); in the functional mode no removal
+check on the resets, as the chip needs none (see Clocks and resets); no
+clock uncertainty. The port figures are timed under the chip's OCV as
+`Hand-off views`_ asks the chip to set it: the four derate lines of
+``flow/pfb.sdc``, read from that file, at the top level, so that on the
+netlist they scale every cell and wire inside the block and on the model
+its clock-to-output arcs. The insertion delays are timed without derates,
+in a scene of their own for each mode and condition, because the timer
+leaves a model's clock tree arcs as they are under a derate while it
+scales the netlist's tree, and the chip balances its tree on the nominal
+figure. Each mode is timed at two points of the models' tables:
 
 - ``sdc``: the block's own conditions, ``sg13g2_buf_4`` driving every
   input, the clock ports included, and 20 fF on every output;
@@ -158,30 +205,40 @@ and resets). Each mode is timed at two points of the models' tables:
 For each input the compare takes the worst setup and hold slack, for each
 output the latest and earliest arrival (the clock-to-output), and for each
 clock the earliest and latest insertion delay to the block's clock pins
-(the models' clock tree arcs). A figure that one side has and the other
-has not fails, and so does a difference beyond:
+(the models' clock tree arcs). No compare without derates stands beside
+it: an input check would then set the model's derated arc against a
+nominal netlist and differ by the derate alone, and an output's arrival
+is the derated one scaled back, so the derated compare holds all that the
+nominal one would. A figure that one side has and the other has not fails,
+and so does a difference beyond:
 
 - 10 ps plus 1% of the netlist's arc, in either direction: of the
   arrival for an output, of the insertion delay for a clock, of the hold
   slack's size for a hold check (the hold arc, at an input delay of 0) and
-  of the period less the slack for a setup check (the setup arc). The
-  fixed part covers the tables' interpolation between their index points
-  and the lumped load that a model pin shows in place of the port's wire;
-  the share covers the delay inside the block that each arc folds into
-  one table. For every figure that the chip times against the block's
-  margins, this stays under the block's own slack at sign-off (hold
-  +0.073 ns, setup +0.148 ns in release 2.1), so a chip that closes on the
-  models is still covered by the block's margin. The largest allowance, on
-  the latest clock-to-output at the slow corner (about 4.3 ns), is 53 ps.
+  of the period less the slack for a setup check (the setup arc), each
+  arc as the netlist gives it under the derates. The fixed part covers
+  the tables' interpolation between their index points and the lumped
+  load that a model pin shows in place of the port's wire; the share
+  covers the delay inside the block that each arc folds into one table.
+  Both sides are timed under the derates of the block's own sign-off, so
+  the allowance is set against the block's margins there: for every
+  figure that the chip times against them it stays under the block's
+  slack at sign-off (hold +0.073 ns in the functional mode, setup
+  +0.148 ns, run 033), so a chip that closes on the models is still
+  covered by the block's margin. One figure is the exception:
+  ``scan_en``'s hold in shift, whose allowance of 31 ps exceeds the
+  block's +0.027 ns there; the model's figure is 2.1 ps pessimistic.
+  The largest allowance, on the latest clock-to-output at the slow corner
+  (about 4.5 ns under the derate), is 55 ps.
 - 50 ps more where an input's check is pessimistic. The model writer folds
   all the registers that an input reaches into one setup and one hold arc,
   and pairs the earliest data with the latest clock among them, so such an
   arc can be tighter than any single path by up to the spread of the clock
   over those registers. ``cfg_clk``'s registers spread by 49 ps at the slow
   corner (its insertion delay of 1.011 to 1.060 ns in the table of Clocks
-  and resets), and the register port's hold checks are up to 36 ps
-  pessimistic on that account. A model is never allowed to be optimistic by
-  more than the first bound.
+  and resets), about 51 ps with the late derate on the latest, and the
+  register port's hold checks are up to 34 ps pessimistic on that account.
+  A model is never allowed to be optimistic by more than the first bound.
 
 Run 029 gave, model minus netlist, the difference nearest its limit in
 each port group (the same in both modes unless two figures are given,
@@ -220,18 +277,54 @@ Timing the scan ports
 
 In shift the chip reads ``pfb_shift_slow.lib`` and ``pfb_shift_fast.lib``
 in place of the functional models, with both clock pins on one 25 MHz
-source, as ``views/pfb_shift.sdc`` has them. The shift models hold the
-setup and hold of every ``scan_in`` bit and the clock-to-output of every
-``scan_out`` bit, ``scan_out[7]`` against ``cfg_clk`` and the rest against
-``clk``, and their checks against the 40 ns clocks. ``scan_en`` and
-``test_mode`` are constant in both models, as in the block's own sign-off,
-where each of the two modes holds them (1 in shift, 0 in func): neither
-model times them, and the chip gives them no budget in these modes. The
-block defines no capture mode, so the change of ``scan_en`` between shift
-and capture is timed by neither the block nor its models; a chip that
-captures at speed needs a mode of its own for it. ``scan_en`` reaches every
-flop through a buffer tree of its own. The functional models time the scan
-outputs too, as ordinary outputs of ``clk`` and ``cfg_clk``.
+source, as ``views/pfb_shift.sdc`` has them. ``test_mode`` is static: it is
+0 in the functional mode and 1 in shift, and no mode times a change of it,
+so the chip sets it once, before the first shift, and holds it. ``scan_en``
+is free in the shift mode: the tester switches it between shift and capture
+at the shift clock, so the block's sign-off times its buffer tree to every
+scan flop's scan enable and every clock gate's test enable against the
+40 ns clocks, with the shift mode's port budget (up to 10 ns after the
+mean clock arrival, and no change before it), at both corners, together
+with every functional path that a capture cycle takes. The shift models
+hold ``scan_en``'s setup and hold arcs (against ``clk`` and against
+``cfg_clk``, for the registers of each), the setup and hold of every ``scan_in`` bit and of every data
+input's capture paths, and the clock-to-output of every ``scan_out`` bit,
+``scan_out[7]`` against ``cfg_clk`` and the rest against ``clk``; the model
+check covers them all.
+
+``scan_en``'s budget for the chip: it may change up to 10 ns after the mean
+``clk`` arrival at the block's registers, and not before that arrival.
+Inside the block its tree reaches 21,454 scan enables (every scan flop's
+and every clock gate's), the seven SRAMs' ``A_MEN`` and ``A_BIST_MEN`` and
+seven flops' data inputs, through up to 41 buffers and inverters, and
+settles at the last pin 11.6 ns after the port
+at the slow corner: setup slack +17.16 ns with the 10 ns budget. The
+earliest pin holds with +0.027 ns at the fast corner, the block's smallest
+hold slack (run 033). Release 2.2's layout missed that hold by 9 ps at the
+fast corner, on the one scan enable that the tree step's repair had left on
+the port's own net; release 2.3 puts it behind the port buffer (run 032).
+The tree serves a ``scan_en`` that changes at the 25 MHz test clock; a chip
+that switches it at the functional clock (launch from shift at speed) would
+need a tree built for that, which the block does not have.
+
+A capture cycle asks one thing of the two test clocks: pulse one of them
+alone. Both clock pins come from one source in shift, but ``cfg_clk``
+reaches its registers about 1.4 ns ahead of ``clk``'s at the slow corner
+(0.96 to 1.11 ns against a mean of 2.41 ns) and about 0.6 ns ahead at the
+fast one. The paths from ``cfg_clk`` into ``clk`` (the register set and
+handshake levels of the crossing, which in function are synchronized) then
+miss hold on one edge: 297 endpoints, by up to 1.13 ns at the slow corner
+and 0.49 ns at the fast one (run 032). The block's shift constraints
+therefore leave these paths without a hold check, and the chip's capture
+procedure pulses ``clk`` and ``cfg_clk`` in separate capture cycles (or
+masks the ``clk`` flops that such paths reach). Paths from ``clk`` into
+``cfg_clk`` meet hold on one edge and are timed. While the chains shift
+both clocks pulse together; the only scan link between them runs from
+``clk`` to ``cfg_clk`` through the lockup latch of chain 7.
+
+``scan_en`` reaches every flop through a buffer tree of its own, behind
+the port buffer. The functional models time the scan outputs too, as
+ordinary outputs of ``clk`` and ``cfg_clk``.
 
 Accumulate report
 -----------------

@@ -501,14 +501,18 @@ their reset assertion synchronized to ``clk``, so a reset never cuts a write
 inside the macro's setup window.
 
 In ``func``, ``scan_en`` and ``test_mode`` are 0. In ``shift`` both clocks
-run at 40 ns, ``scan_en`` and ``test_mode`` are 1, and ``test_mode`` bypasses
-the reset synchronizers. ``scan_en`` holds every macro's ``A_MEN`` and
-``A_BIST_MEN`` low. Eight scan chains, seven on ``clk`` and one on
-``cfg_clk``, are stitched after placement. Clock gates (``sg13g2_slgcp_1``
-behind ``pfb_clock_gate``, test enable on ``scan_en``) stop the four
-compute stages in the idle state and gate the register groups that hold
-(`Power and the idle state`_), and cover the register file and the
-crossing's held sets. In ``shift`` every gate is open.
+run at 40 ns from one source, ``test_mode`` is 1 and bypasses the reset
+synchronizers, and ``scan_en`` is 1 while the chains shift and 0 in a
+capture cycle, which pulses one of the two clocks alone; the mode's
+constraints leave ``scan_en`` free, so sign-off times its tree and the
+capture paths at the shift clock (since release 2.3). ``scan_en`` holds
+every macro's ``A_MEN`` and ``A_BIST_MEN`` low. Eight scan chains, seven
+on ``clk`` and one on ``cfg_clk``, are stitched after placement. Clock
+gates (``sg13g2_slgcp_1`` behind ``pfb_clock_gate``, test enable on
+``scan_en``) stop the four compute stages in the idle state and gate the
+register groups that hold (`Power and the idle state`_), and cover the
+register file and the crossing's held sets. While the chains shift every
+gate is open.
 
 BIST
 ----

@@ -12,8 +12,15 @@
 # Conditions: sdc, the SDC's driver (sg13g2_buf_4) on every input and 20 fF
 # on every output; edge, a slower input edge and a heavier load that a chip
 # can present (MODELS_EDGE_SLEW on data inputs, MODELS_CLOCK_SLEW on the
-# clock ports, MODELS_EDGE_LOAD on outputs). Neither side has derates or
-# clock uncertainty.
+# clock ports, MODELS_EDGE_LOAD on outputs). The port figures are timed
+# under the chip's OCV as the integration notes ask the chip to set it: the
+# block's own derate lines, read from its SDC, at the top level, which on the
+# netlist scale every cell and wire inside and on the model its
+# clock-to-output arcs but not its checks. The insertion delays are timed
+# without derates (a scene of their own for each mode and condition), since
+# the timer leaves a model's clock tree arcs as they are under a derate, and
+# the chip balances its tree on the nominal figure. Neither side has clock
+# uncertainty.
 
 set views $::env(VIEWS_DIR)
 set side $::env(MODELS_SIDE)
@@ -29,6 +36,24 @@ set edge_load $::env(MODELS_EDGE_LOAD)
 set model_file(func) $views/pfb_$corner.lib
 set model_file(shift) $views/pfb_shift_$corner.lib
 
+# The derate lines of the block's SDC, four of them, as the chip sets them,
+# with MODELS_DERATE in place of their figures where it is given (as
+# flow/views.sdc writes the models with it)
+set file [open $::env(SDC_FILE)]
+set derates [regexp -all -inline -line {^\s*set_timing_derate\s.*$} [read $file]]
+close $file
+if {[llength $derates] != 4} {
+    error "models: expected the four derate lines of $::env(SDC_FILE), found [llength $derates]"
+}
+if {[info exists ::env(MODELS_DERATE)] && $::env(MODELS_DERATE) ne ""} {
+    set early [expr {1.0 - $::env(MODELS_DERATE)}]
+    set late [expr {1.0 + $::env(MODELS_DERATE)}]
+    set derates [lmap line $derates {
+        regsub {(-late\s+)[0-9.]+} [regsub {(-early\s+)[0-9.]+} $line "\\1$early"] "\\1$late"
+    }]
+}
+puts "models: derates at the top level: [join [lmap line $derates {string trim $line}] {; }]"
+
 # Ports of cfg_clk, as the block's SDC assigns them; every other data port
 # belongs to clk. In shift both clocks come from one source.
 proc port_clock {name} {
@@ -39,7 +64,7 @@ proc port_clock {name} {
 }
 
 # The same top-level conditions on either side
-proc boundary {mode condition} {
+proc boundary {mode condition derated} {
     if {$mode eq "func"} {
         create_clock -name clk -period 6.788 [get_ports clk]
         create_clock -name cfg_clk -period 20.0 [get_ports cfg_clk]
@@ -55,10 +80,15 @@ proc boundary {mode condition} {
     } else {
         create_clock -name clk -period 40.0 [get_ports clk]
         create_clock -name cfg_clk -period 40.0 [get_ports cfg_clk]
-        set_case_analysis 1 [get_ports scan_en]
+        # scan_en is free in shift, as in the block's SDC
         set_case_analysis 1 [get_ports test_mode]
     }
     set_propagated_clock [all_clocks]
+    if {$derated} {
+        foreach line $::derates {
+            eval $line
+        }
+    }
     set clocks [get_ports {clk cfg_clk}]
     set inputs {}
     foreach port [all_inputs] {
@@ -115,10 +145,11 @@ if {$side eq "netlist"} {
     read_spef -name $spef $spef
     foreach mode {func shift} {
         foreach condition {sdc edge} {
-            set scene ${mode}_$condition
-            set_mode $scene
-            boundary $mode $condition
-            lappend scenes $scene
+            foreach scene [list ${mode}_$condition ${mode}_${condition}_nominal] derated {1 0} {
+                set_mode $scene
+                boundary $mode $condition $derated
+                lappend scenes $scene
+            }
         }
     }
     # Scenes only once every mode has its constraints: set_mode switches
@@ -172,10 +203,11 @@ if {$side eq "netlist"} {
     link_design pfb_top
     file delete $wrapper
     foreach condition {sdc edge} {
-        set scene ${modes}_$condition
-        set_mode $scene
-        boundary $modes $condition
-        lappend scenes $scene
+        foreach scene [list ${modes}_$condition ${modes}_${condition}_nominal] derated {1 0} {
+            set_mode $scene
+            boundary $modes $condition $derated
+            lappend scenes $scene
+        }
     }
     foreach scene $scenes {
         define_scene $scene -mode $scene -liberty [list $model_file($modes) {*}$libraries]
@@ -185,8 +217,11 @@ if {$side eq "netlist"} {
 }
 
 set file [open $out w]
-puts $file "# $side, $corner corner: scene kind port value (ns)"
+puts $file "# $side, $corner corner: scene kind port value (ns); port figures under the derates, insertion delays without"
 foreach scene $scenes {
+    if {[string match *_nominal $scene]} {
+        continue
+    }
     foreach port [all_inputs] {
         set name [get_name $port]
         if {$name in {clk cfg_clk}} {
@@ -206,9 +241,10 @@ foreach scene $scenes {
             puts $file "$scene $kind $name [worst $ends arrival $delay]"
         }
     }
-    # Insertion delay: the earliest and latest rising clock at the block's
-    # clock pins, the model's clock tree arcs included
-    with_output_to_variable text [list report_clock_latency -include_internal_latency -scenes $scene -digits 4]
+    # Insertion delay, without derates: the earliest and latest rising clock
+    # at the block's clock pins, the model's clock tree arcs included
+    with_output_to_variable text [list report_clock_latency -include_internal_latency -scenes ${scene}_nominal \
+        -digits 4]
     foreach clock {clk cfg_clk} {
         # The first latency line after the clock's rising header
         set state none

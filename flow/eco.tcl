@@ -28,6 +28,56 @@ report_stage_timing $out before_
 # final report was seen to read a path better than sign-off.
 set count [llength [$block getInsts]]
 global_route -start_incremental
+
+# Port buffers
+# Every port that switches in some mode meets its logic through one buffer,
+# and the placement step holds each port net whose only load is a buffer.
+# scan_en's net had two buffers after the placement's repair, so it was not
+# held, and the tree step's repair took one of them out and put its load, a
+# scan flop's scan enable, on the port net, where it missed hold in shift at
+# the fast corner (run 032). Such loads go behind the port net's buffer here,
+# and the net is held. test_mode is left as it is: it is static in both
+# modes, and no mode times a change of it.
+set moved 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND}
+        || [$bterm getName] in {clk cfg_clk test_mode}} {
+        continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] < 2} {
+        continue
+    }
+    set buffer ""
+    foreach iterm $iterms {
+        if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+            set buffer [$iterm getInst]
+            break
+        }
+    }
+    if {$buffer eq ""} {
+        error "eco: port [$bterm getName] meets [llength $iterms] loads, none of them a buffer"
+    }
+    set buffered [[$buffer findITerm X] getNet]
+    # Both nets lose their wires and are routed again
+    foreach changed [list $net $buffered] {
+        if {[$changed getWire] ne "NULL"} {
+            odb::dbWire_destroy [$changed getWire]
+        }
+    }
+    foreach iterm $iterms {
+        if {[$iterm getInst] eq $buffer} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $buffered
+        puts "eco: [$bterm getName]: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] moved behind [$buffer getName]"
+        incr moved
+    }
+    $net setDoNotTouch 1
+}
+puts "eco: $moved port loads moved behind their port's buffer"
 repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN)
 repair_timing -setup -skip_buffer_removal -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -14,9 +14,10 @@ set_voltage_domain -power VDD -ground VSS
 
 # Core grid
 # Metal5 runs parallel to the rails, and a Metal5 stripe over the rows cuts
-# the rails' via stacks to TopMetal1 (the grid builder leaves those rails
-# unconnected, PDN-0178). The rows are therefore fed from TopMetal1 alone,
-# and Metal5 stripes are drawn only over the SRAMs.
+# the rails' via stacks to TopMetal1: the grid step reported those rails as
+# left without a connection to the grid (its message is in tools/). The
+# rows are therefore fed from TopMetal1 alone, and Metal5 stripes are drawn
+# only over the SRAMs.
 define_pdn_grid -name core -pins TopMetal1 -starts_with POWER
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(GRID_TM1_WIDTH) -pitch $::env(GRID_TM1_PITCH) \

@@ -29,9 +29,12 @@ if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
 } else {
-    # In shift every flop loads from its chain and test_mode takes the reset
-    # synchronizers out of the reset path.
-    set_case_analysis 1 [get_ports scan_en]
+    # In shift test_mode takes the reset synchronizers out of the reset path
+    # and is static. scan_en is left free: the tester switches it between
+    # shift and capture at the 25 MHz shift clock, so its tree to every scan
+    # flop's scan enable and every clock gate's test enable is timed against
+    # the 40 ns clocks within the mode's port budget, and so is every
+    # functional path that a capture cycle takes.
     set_case_analysis 1 [get_ports test_mode]
 }
 
@@ -61,10 +64,14 @@ if {$mode eq "func"} {
 # phase, so paths between them, the lockup latch's among them, are timed
 # as within one clock.
 if {$mode eq "shift"} {
-    # With scan_en at 1 every flop loads its scan input, so a functional path
-    # from cfg_clk into clk is never captured in shift. The only scan link
-    # between the clocks runs the other way, from clk to cfg_clk through the
-    # lockup latch (chain 7), so no hold check that shift needs is lost.
+    # While the chains shift every flop loads its scan input, and the only
+    # scan link between the clocks runs from clk to cfg_clk through the
+    # lockup latch (chain 7). A capture cycle pulses one of the two clocks
+    # alone (integration notes, "Timing the scan ports"), so a functional
+    # path from cfg_clk into clk is never captured on the edge that launched
+    # it: cfg_clk reaches its registers about 1.4 ns ahead of clk's at the
+    # slow corner, and on one edge such paths would miss hold. The paths from
+    # clk into cfg_clk meet hold on one edge and stay timed.
     set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks clk]
 }
 

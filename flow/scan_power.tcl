@@ -21,6 +21,9 @@ link_design pfb
 set SIGNOFF_MODE shift
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+# The shift mode leaves scan_en free for the capture cycles; the chains shift
+# with it high, as in the simulation
+set_case_analysis 1 [get_ports scan_en]
 
 # Nominal parasitics
 # The final stage writes the slow corner's SPEF with the capacitance unit

@@ -55,4 +55,8 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
                             model check
 030   2026-12-22  ac6b380   SIGNOFF PASS       +0.148    0         +0.073   0         0      2,279,062   030_release_2_2.rst
 031   2026-12-22  ac6b380   release PASS       +0.148    0         +0.073   0         0      2,279,062   031_release_2_2_bars.rst
+032   2026-12-23  a405e0f   timing, crossings  +0.148    0         +0.027   n/a       n/a    2,279,062   032_models_ocv_and_scan_enable.rst
+                            and electrical
+                            PARTIAL, model
+                            check
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================

@@ -71,6 +71,20 @@ modes = ["func"]
 reason = "each domain's synchronized reset, brought into the other domain through a synchronizer of its own"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_cfg_cdc.u_compute_reset_sync.meta", "u_cfg_cdc.u_compute_reset_sync.q"]
+modes = ["shift"]
+reason = "in shift test_mode takes the compute reset past its own synchronizer, so the port rst_n resets the register side's two-flop synchronizer that tells it whether the compute side is out of reset, as the synchronized reset does in func"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_cfg_cdc.u_cfg_reset_sync.meta"]
+modes = ["shift"]
+reason = "in shift test_mode takes the register reset past its own synchronizer, so the port cfg_rst_n enters the compute side's two-flop synchronizer of the register reset, as the synchronized reset does in func"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_cdc.cfg_landed", "u_cfg_cdc.send_ack", "u_cfg_cdc.send_req", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_req"]
 reason = "request and acknowledge levels of the four-phase handshakes of the configuration and status crossing"
