@@ -8,7 +8,7 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 2.3 (the commit of run 033) is the one to
+ports and registers). Release 2.3 (commit ecc1889, run 033) is the one to
 integrate. It has the outline, pins, ports, supplies and feed points of
 releases 1.0 to 2.0, the idle state and clock gates of release 2.0, and
 release 2.1's layout inside them with spare cells and a revision field set
@@ -60,14 +60,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 030 found exactly
+holds this for every datatype, fill included, and in run 033 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 030 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 033 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -159,14 +159,15 @@ parasitics                             every driver annotated at both corners; 2
                                        outputs without loads (the spares' and the
                                        revision field's unread tie cells), counted apart
 worst slack, func, slow / fast         setup +0.101 / +2.098 ns, hold +0.206 / +0.070 ns
-worst slack, shift, slow / fast        setup +16.252 / +18.428 ns, hold +0.206 / +0.070 ns
+worst slack, shift, slow / fast        setup +16.252 / +18.428 ns, hold +0.157 / +0.027 ns
+                                       (``scan_en`` to a scan enable)
 timing models against the netlist      every port bit, both modes and corners; see below
 GDS                                    top cell ``pfb``, 353 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
 
 The netlist's slow setup slack reads 47 ps lower here than in sign-off
-(+0.148 ns in run 030). The views' parasitics come from the layout flow's
+(+0.148 ns in run 033). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
 
@@ -240,37 +241,40 @@ and so does a difference beyond:
   register port's hold checks are up to 34 ps pessimistic on that account.
   A model is never allowed to be optimistic by more than the first bound.
 
-Run 029 gave, model minus netlist, the difference nearest its limit in
+Run 033 gave, model minus netlist, the difference nearest its limit in
 each port group (the same in both modes unless two figures are given,
 func / shift), in ps, with its kind and direction:
 
 ============  =====================================  =====================================
 group         slow corner                            fast corner
 ============  =====================================  =====================================
-measurement   +2.9, hold, optimistic (edge)          +3.1, setup, optimistic
-aiding        +7.4 / +7.5, late ``aid_ready``,       +2.7, setup, optimistic
-              pessimistic
-result        +3.1, setup ``res_ready``, optimistic  +2.1, setup ``res_ready``, optimistic
-register      -36.0, hold ``reg_addr[8]``,           -16.3, hold ``reg_addr[8]``,
+measurement   +3.3, setup, optimistic                +3.0, setup, optimistic
+aiding        +7.8, late ``aid_ready``, pessimistic  +4.3, late ``aid_ready``, pessimistic
+result        +2.8, setup ``res_ready``, optimistic  +2.0, setup ``res_ready``, optimistic
+register      -34.4, hold ``reg_addr[8]``,           -15.6, hold ``reg_addr[9]``,
               pessimistic                            pessimistic
-BIST          +3.0, setup ``bist_en``, optimistic    +2.9, setup, optimistic
-scan          +16.0, hold ``scan_in[5]``,            +9.6, hold ``scan_in[5]``,
-              optimistic (allowed 17.5)              optimistic (allowed 14.4)
-reset         +2.1 / +2.4, setup, optimistic         +1.7 / +1.2, setup, optimistic
+BIST          +2.8, setup ``bist_en``, optimistic    +2.8, setup, optimistic
+scan          +15.0, hold ``scan_in[5]``,            +8.9, hold ``scan_in[5]``,
+              optimistic (allowed 19.2)              optimistic (allowed 15.1)
+test (shift)  -2.1, hold ``scan_en``, pessimistic    -2.1, hold ``scan_en``, pessimistic
+reset         +1.6 / +2.4, setup ``cfg_rst_n``,      +1.5, setup ``rst_n``, optimistic /
+              optimistic                             -1.9, hold ``rst_n``, pessimistic
 clocks        +3.5, earliest ``clk`` insertion       +2.5, earliest ``clk`` insertion
 ============  =====================================  =====================================
 
-9,944 figures were compared, all within their limits. ``scan_en`` and
-``test_mode`` have no arc on either side in either mode, since both modes
-hold them constant, and ``reg_addr[1:0]``, ``reg_wdata[31:24]`` and the
-removal of the resets in the functional mode have none on either side
-either (the register port is word-addressed, the upper data byte is
-unused). The scan inputs' hold at the block's own driver is the figure
-nearest its limit: the driver sees the 70 fF of the scan input's long wire
-as one load on the model's pin, where the netlist's timer sees the wire's
-resistance too. The compare fails on a model with one clock-to-output arc
-raised by 0.1 ns, on one with a port's setup and hold arcs removed, and on
-one with a port's hold arc lowered by 30 ps (run 029).
+9,952 figures were compared, all within their limits. ``scan_en`` has
+setup and hold on both sides in shift, where it is free, and none in the
+functional mode, which holds it at 0; ``test_mode`` has none in either
+mode, and ``reg_addr[1:0]``, ``reg_wdata[31:24]`` and the removal of the
+resets in the functional mode have none on either side either (the
+register port is word-addressed, the upper data byte is unused). The scan
+inputs' hold at the block's own driver is the figure nearest its limit:
+the driver sees the 70 fF of the scan input's long wire as one load on the
+model's pin, where the netlist's timer sees the wire's resistance too. The
+compare fails on a model with one clock-to-output arc raised by 0.1 ns, on
+one with a port's setup and hold arcs removed, and on one with a port's
+hold arc lowered by 30 ps (run 029), and on release 2.2's models, whose
+input checks are nominal, under the chip's derate (run 032).
 
 Timing the scan ports
 ---------------------
@@ -368,7 +372,7 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-030:
+033:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
@@ -443,7 +447,7 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 030. Every clock gate's test enable is ``scan_en``, so every gate is
+run 033. Every clock gate's test enable is ``scan_en``, so every gate is
 open while the chains shift.
 
 ======  =================================  =========================  =====  ==================================
@@ -573,8 +577,8 @@ second supply, no change to the clocks. ``clk`` must keep running, since the
 block wakes from its ports on that clock.
 
 Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
-the final netlist with extracted parasitics (run 030; release 2.1's run
-027 gave the same):
+the final netlist with extracted parasitics (run 033; release 2.1's run
+027 and release 2.2's run 030 gave the same):
 
 =============================  ==========  ==========  ==========
 window                         power       clock       sequential
@@ -632,9 +636,9 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 031 measured 0.089%
+so the chip must keep its share within what is left. Run 034 measured 0.089%
 (1.07 mV) on the worst rail with these feed points, at the busy power of
-66.7 mW.
+66.7 mW, as run 031 had on release 2.2.
 
 Fill and density
 ================
@@ -651,8 +655,8 @@ own layer, and the wire's footprint grown by 1 um on the layers above and
 below. The lists come from the final timing (``fill_keepout_func.txt`` and
 ``fill_keepout_shift.txt`` beside the final database). Taken as grounded
 metal, the fill then costs 5 ps of setup and no hold (run 015), 15 ps of
-setup and no hold on release 2.1's layout, which is release 2.2's (runs
-027 and 030, ``make fill-timing``),
+setup and no hold on release 2.1's layout, which is release 2.2's, and on
+release 2.3's (runs 027, 030 and 033, ``make fill-timing``),
 where the same fill without the keep-outs cost 0.306 ns. Any fill or wiring that the
 chip level adds over the block must keep the same distances from those
 nets, or be timed with the block's parasitics.

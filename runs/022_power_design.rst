@@ -52,16 +52,16 @@ off-grid markers and shorts.
 Results
 =======
 
-==========================  ========  ========  ========  ========  ========  ========
-figure (mW)                 busy 1.2  busy 2.0  wait 1.2  wait 2.0  epoch 1.2 epoch 2.0
-==========================  ========  ========  ========  ========  ========  ========
-power_mw                    102.874   69.106    66.742    1.393     69.224    7.454
-clock_power_mw              23.693    17.052    22.843    0.906     22.925    2.461
-sequential_power_mw         53.881    27.740    43.881    0.472     44.479    3.348
-combinational_power_mw      17.514    16.524    0.016     0.014     1.706     1.608
-macro_power_mw              7.786     7.791     0.002     0.002     0.113     0.036
-leakage_power_mw            0.030     0.029     0.030     0.029     0.030     0.029
-==========================  ========  ========  ========  ========  ========  ========
+==========================  ========  ========  ========  ========  =========  =========
+figure (mW)                 busy 1.2  busy 2.0  wait 1.2  wait 2.0  epoch 1.2  epoch 2.0
+==========================  ========  ========  ========  ========  =========  =========
+power_mw                    102.874   69.106    66.742    1.393     69.224     7.454
+clock_power_mw              23.693    17.052    22.843    0.906     22.925     2.461
+sequential_power_mw         53.881    27.740    43.881    0.472     44.479     3.348
+combinational_power_mw      17.514    16.524    0.016     0.014     1.706      1.608
+macro_power_mw              7.786     7.791     0.002     0.002     0.113      0.036
+leakage_power_mw            0.030     0.029     0.030     0.029     0.030      0.029
+==========================  ========  ========  ========  ========  =========  =========
 
 By unit (``power/instances.tsv``, grouped by instance path), in mW:
 

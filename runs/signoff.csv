@@ -8,12 +8,12 @@ pfb,cell_area_um2,2.27906e+06
 pfb,core_area_um2,5.90329e+06
 pfb,die_area_um2,6.00956e+06
 pfb,excepted_endpoints,1366
-pfb,exceptions,11
-pfb,hold_slack_ns,0.073332
+pfb,exceptions,10
+pfb,hold_slack_ns,0.027078
 pfb,max_delays_ns,6.788
 pfb,period_ns,6.788
 pfb,power_mw,66.7251
 pfb,setup_slack_ns,0.148392
 pfb,synth_cells,93003
-pfb,timed_endpoints,93621
-pfb,wire_length_um,9.75884e+06
+pfb,timed_endpoints,116388
+pfb,wire_length_um,9.75888e+06
