@@ -26,6 +26,28 @@ module pfb_cfg_cdc
   input  pfb_status_t status
 );
 
+  // Compute side out of reset, seen from the register side. The synchronizer
+  // drops at once with the compute reset, and one more flop takes that edge
+  // off the clock gates below. That flop is also low through a register
+  // reset, so the held set cannot change then.
+  logic compute_alive;
+  logic compute_live;
+
+  pfb_sync #(.WIDTH(1)) u_compute_reset_sync (
+    .clk(cfg_clk),
+    .rst_n(rst_n),
+    .d(1'b1),
+    .q(compute_alive)
+  );
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      compute_live <= 1'b0;
+    end else begin
+      compute_live <= compute_alive;
+    end
+  end
+
   // Configuration, cfg side
   logic send_req;
   logic send_ack_sync;
@@ -34,8 +56,7 @@ module pfb_cfg_cdc
   logic send;
   pfb_cfg_t sent;
 
-  // The compute side asks for a set for as long as none has landed. That
-  // level outlasts any compute reset, however short, so no reset is missed.
+  // The compute side asks for a set for as long as none has landed
   logic need;
 
   pfb_sync #(.WIDTH(1)) u_need_sync (
@@ -54,10 +75,16 @@ module pfb_cfg_cdc
     .q(send_ack_sync)
   );
 
-  assign send = ~send_req & ~send_ack_sync & (resend | need_sync | (cfg_set != sent));
+  assign send = compute_live & ~send_req & ~send_ack_sync & (resend | need_sync | (cfg_set != sent));
 
+  // While the compute side is in reset, no request stands and the whole set
+  // is sent again once it is out, so writes made before or during that reset
+  // land together as its first set.
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
+      send_req <= 1'b0;
+      resend <= 1'b1;
+    end else if (!compute_live) begin
       send_req <= 1'b0;
       resend <= 1'b1;
     end else if (send) begin
@@ -68,7 +95,8 @@ module pfb_cfg_cdc
     end
   end
 
-  // Held set, loaded only when sent
+  // Held set, loaded only when sent. It has no reset, because the compute
+  // side may still load it in the clk edges before it sees a register reset.
   logic sent_clk;
 
   pfb_clock_gate u_sent_gate (
@@ -78,12 +106,8 @@ module pfb_cfg_cdc
     .gclk(sent_clk)
   );
 
-  always_ff @(posedge sent_clk or negedge cfg_rst_n) begin
-    if (!cfg_rst_n) begin
-      sent <= '0;
-    end else begin
-      sent <= cfg_set;
-    end
+  always_ff @(posedge sent_clk) begin
+    sent <= cfg_set;
   end
 
   // Configuration, compute side
@@ -106,10 +130,29 @@ module pfb_cfg_cdc
     .q(cfg_alive)
   );
 
+  // A request raised before a short compute reset can still be up after its
+  // release. The register side drops it for two cfg_clk cycles, so a request
+  // is taken only once the synchronizer has shown it low since the reset.
+  logic sampled_early;
+  logic sampled;
+  logic fresh;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sampled_early <= 1'b0;
+      sampled <= 1'b0;
+      fresh <= 1'b0;
+    end else begin
+      sampled_early <= 1'b1;
+      sampled <= sampled_early;
+      fresh <= fresh | (sampled & ~send_req_sync);
+    end
+  end
+
   // A set waiting here, or a landed set about to be dropped by a register
   // reset, wakes the compute side
-  assign pending = (send_req_sync & ~applied & cfg_alive) | (cfg_landed & ~cfg_alive);
-  assign apply = send_req_sync & ~applied & quiet & cfg_alive;
+  assign pending = (send_req_sync & fresh & ~applied & cfg_alive) | (cfg_landed & ~cfg_alive);
+  assign apply = send_req_sync & fresh & ~applied & quiet & cfg_alive;
   assign need = ~cfg_landed;
 
   // Applied set
@@ -195,29 +238,14 @@ module pfb_cfg_cdc
     .gclk(status_clk)
   );
 
-  always_ff @(posedge status_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_hold <= '0;
-    end else begin
-      status_hold <= status;
-    end
+  // No reset, for the same reason as the held set
+  always_ff @(posedge status_clk) begin
+    status_hold <= status;
   end
 
   // Status, cfg side
   logic status_req_sync;
   logic status_ack;
-
-  // The compute side's counters are cleared by its reset, but its side of
-  // the handshake stops while the reset lasts, so the copy here is cleared
-  // from the reset itself, brought over by a synchronizer.
-  logic compute_alive;
-
-  pfb_sync #(.WIDTH(1)) u_compute_reset_sync (
-    .clk(cfg_clk),
-    .rst_n(rst_n),
-    .d(1'b1),
-    .q(compute_alive)
-  );
 
   pfb_sync #(.WIDTH(1)) u_status_req_sync (
     .clk(cfg_clk),
@@ -240,7 +268,7 @@ module pfb_cfg_cdc
   always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       status_ack <= 1'b0;
-    end else if (!compute_alive) begin
+    end else if (!compute_live) begin
       status_ack <= 1'b0;
     end else if (status_take) begin
       status_ack <= 1'b1;
@@ -249,12 +277,14 @@ module pfb_cfg_cdc
     end
   end
 
-  // Status copy, cleared while the compute side is in reset
+  // Status copy. The compute side's counters are cleared by its reset, but
+  // its side of the handshake stops while the reset lasts, so the copy is
+  // cleared here while the compute side is in reset.
   logic copy_clk;
 
   pfb_clock_gate u_copy_gate (
     .clk(cfg_clk),
-    .enable(~compute_alive | status_take),
+    .enable(~compute_live | status_take),
     .scan_en(scan_en),
     .gclk(copy_clk)
   );
@@ -262,7 +292,7 @@ module pfb_cfg_cdc
   always_ff @(posedge copy_clk or negedge cfg_rst_n) begin
     if (!cfg_rst_n) begin
       cfg_status <= '0;
-    end else if (!compute_alive) begin
+    end else if (!compute_live) begin
       cfg_status <= '0;
     end else begin
       cfg_status <= status_hold;

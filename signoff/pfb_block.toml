@@ -93,10 +93,10 @@ reason = "request and acknowledge levels of the four-phase handshakes of the con
 scheme = "qualified"
 from = ["u_cfg_cdc.sent"]
 to = ["u_cfg_cdc.cfg"]
-reason = "the held configuration set, stable while the request is up; the compute side loads it behind the synchronized request"
+reason = "the held configuration set, which has no reset and is loaded only in the cycle that raises the request, so it is stable while the request is up, through either reset; the compute side loads it behind the synchronized request, and after its own reset only once it has seen the request low"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.status_hold"]
 to = ["u_cfg_cdc.cfg_status"]
-reason = "the held status counters, stable while the request is up; the register side loads them behind the synchronized request"
+reason = "the held status counters, which have no reset and are loaded only in the cycle that raises the request, so they are stable while the request is up, through either reset; the register side loads them behind the synchronized request"
