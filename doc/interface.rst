@@ -36,14 +36,16 @@ port                   dir    clock    meaning
 ``reg_ack``            out    cfg_clk  request done, held until ``reg_req`` falls
 ``reg_rdata[31:0]``    out    cfg_clk  read data, valid while ``reg_ack`` is high
 ``bist_en``            in     clk      BIST mode
-``bist_sel[2:0]``      in     clk      macro: 0 buffer, 1 state, 2 noise, 3-6 covariance bank 0-3
+``bist_sel[2:0]``      in     clk      macro: 0 buffer, 1 state, 2 noise, 3-6 covariance bank 0-3;
+                                       3 + LANES to 7 select none (a write does nothing,
+                                       a read gives 0)
 ``bist_men``           in     clk      macro enable
 ``bist_wen``           in     clk      write enable
 ``bist_ren``           in     clk      read enable
 ``bist_addr[7:0]``     in     clk      word address
 ``bist_din[63:0]``     in     clk      write data (bits 47:0 for a covariance bank)
 ``bist_bm[63:0]``      in     clk      bit mask, 1 writes the bit
-``bist_dout[63:0]``    out    clk      read data
+``bist_dout[63:0]``    out    clk      read data, [63:48] 0 for a covariance bank
 ``test_mode``          in              0 in functional mode, 1 in scan
 ``scan_en``            in              scan shift enable
 ``scan_in[7:0]``       in              scan chain inputs
@@ -69,7 +71,10 @@ record joins the queue of lane ``c mod LANES``.
   released after it (see `BIST`_),
 - while any lane queue has no room for one more record (16 each), because
   ready may not depend on the incoming channel,
-- in the cycle after a transfer, while the record's two words are written.
+- after a transfer, until the record's first word has been written to the
+  buffer. The sequencer's reads of the buffer go first, so this takes from
+  one cycle up to 13 cycles at four lanes and 10 at three, with room in every
+  queue.
 
 Records of one lane start in the order they were accepted. A record for a
 channel that is in flight waits at the head of its queue until that channel
@@ -87,9 +92,17 @@ count is dropped and counted in ``AID_DROPPED``. With ``restart`` set, the
 record also clears the channel's channel-valid flag, so its next measurement
 starts from the configuration (for a channel given a new satellite).
 
-``aid_ready`` is low while any record is queued, waiting at the measurement
-port or in flight, besides the reset and BIST cases of ``meas_ready``. Aiding
-therefore lands between epochs, and a late record serves the next epoch. A
+``aid_ready`` is low
+
+- in the reset and BIST cases of ``meas_ready``,
+- while any record is queued, waits at the measurement port or is in
+  flight. A channel is in flight from the start of its slot until its retire
+  sets the channel-valid flag, which happens only after its beat 1 has been
+  taken, so ``aid_ready`` stays low while a result is held at the port,
+- in the cycle after an aiding transfer, while the aiding word is written.
+
+Aiding therefore lands between epochs, and a late record serves the next
+epoch. A
 measurement that starts without a valid aiding record is predicted unaided,
 counted in ``UNAIDED`` and reported with the unaided flag.
 
@@ -126,13 +139,22 @@ falls at the edge after ``reg_req`` is sampled low. ``reg_ack`` stays low
 during ``cfg_rst_n``. Unmapped addresses read 0 and ignore writes.
 
 Writes go to the register file at once and never wait for the compute
-domain. The file sends its whole set across whenever it differs from the last
-set sent. The compute side applies it at the next quiet point (no channel in
-flight, no record queued and ``meas_valid`` low for 64 cycles), so a write
-during an epoch takes effect for the next epoch. After either reset the first
-set is applied as soon as no channel is in flight and no record is queued,
-whatever ``meas_valid`` does. A write during a compute
-reset is kept and applied after that reset.
+domain. The file sends its whole set across, as it stands, whenever it
+differs from the last set sent and the previous set has been acknowledged.
+The compute side applies a set at the next quiet point (no channel in flight,
+no record queued and ``meas_valid`` low for 64 cycles), so a write during an
+epoch takes effect for the next epoch. A burst of writes therefore lands set
+by set, and an epoch that starts while a burst crosses sees only its first
+writes. On a quiet block, the set that holds a write has landed at most 12
+``cfg_clk`` cycles (240 ns) after that write's ``reg_ack`` rises: one set
+already crossing, then its own. A host that needs several writes to take
+effect for the same epoch waits that long after the last one before it
+offers the next record.
+
+After either reset the first set is applied as soon as no channel is in
+flight and no record is queued, whatever ``meas_valid`` does. After a compute
+reset the file sends the whole set once the compute side is out of reset, so
+that first set holds every write made before or during the reset.
 
 =======  ==============  =====  ==========  ==============================================
 address  name            type   reset       meaning
@@ -157,7 +179,7 @@ address  name            type   reset       meaning
 0x104    AID_DROPPED     RO     0           aiding records above the served range
 0x108    UNAIDED         RO     0           channels started without aiding
 0x10C    RECIP_CLAMPED   RO     0           updates with S <= 0
-0x110    SATURATED       RO     0           lane results that saturated
+0x110    SATURATED       RO     0           lane operations whose final rounding saturated
 0x114    RESULTS         RO     0           results sent
 0x118    CFG_LANDED      RO     0           configuration copies applied
 =======  ==============  =====  ==========  ==============================================
@@ -170,9 +192,16 @@ in metal and via only; the cells stand in one row beside the register file
 (integration notes, "Revision field"). Release 2.1 reads 0x01.
 
 Writable fields are 24 bits (Q2.21) unless shown narrower; the unused upper
-bits read 0. Status counters are 32 bits, wrap, and are cleared by a compute
+bits read 0. ``SATURATED`` counts each lane operation whose final rounding
+saturated, once for each lane that it was not masked in. A saturation of the
+48-bit accumulator that the rounding brings back into range is not counted,
+nor are the model unit's own products. Status counters are 32 bits, wrap, and are cleared by a compute
 reset. They are copied across continually and lag the compute domain by at
-most 64 ``cfg_clk`` cycles. Between epochs the block sleeps (specification,
+most 64 ``cfg_clk`` cycles. A register reset leaves the counters as they are
+but clears their copy on the register side, so a read just after its release
+returns 0 until the copy is refilled. On an idle block, reads acknowledged up
+to 6 ``cfg_clk`` cycles after ``cfg_rst_n`` rose returned 0, and later ones the
+counts. Between epochs the block sleeps (specification,
 "Power and the idle state"); its counters do not change then, and the copy
 pauses once it holds their last values. Nothing else at the ports differs
 while the block sleeps.
@@ -190,7 +219,9 @@ event                what the ports see
                      every channel starts from the configuration
 ``cfg_rst_n`` low    ``reg_ack`` low; registers return to their reset values; the
                      compute side finishes the channels in flight, takes no new
-                     records, and applies the reset values at the next quiet point
+                     records, and applies the reset values at the next quiet point;
+                     status counters are kept, their copy is cleared (see
+                     `Register port`_)
 ``cfg_rst_n``        registers accept accesses from the first ``cfg_clk`` edge after
 released             the synchronizer; ready outputs rise once the reset values have
                      landed in the compute domain
@@ -216,6 +247,11 @@ aiding for a channel being started       cannot happen: ``aid_ready`` is low whi
 two records of one channel               they run one after the other, in order
 register write and configuration copy    the copy takes the set as it was when sent; the
                                          write goes with the next set
+``cfg_rst_n`` and configuration copy     a copy that the compute side takes before it sees
+                                         the reset lands as sent and is counted once; the
+                                         reset values follow at the next quiet point
+``rst_n`` and configuration copy         a copy not yet applied is dropped; the whole set
+                                         is sent again after the reset
 record or beat and ``bist_en``           see the table in `BIST`_
 register access and ``bist_en``          an access during a BIST session or in the first
                                          cycle after it completes as at any other time,
@@ -237,7 +273,10 @@ cycles after ``bist_en`` rises.
 
 BIST holds the functional logic as a compute reset does. Let edge n be the
 first edge that samples ``bist_en`` high and edge m the last, so the session
-lasts m-n+1 cycles, one or more. ``meas_ready``, ``aid_ready`` and
+lasts m-n+1 cycles, one or more. Edges n and m count only while the compute
+domain is out of reset. A compute reset holds the BIST entry in reset, so
+while ``rst_n`` covers the session the block does not enter BIST, and the
+``rst_n`` rows of `Resets`_ decide what the ports do. ``meas_ready``, ``aid_ready`` and
 ``res_valid`` are low at every edge from n+1 to m+6, so no transfer is taken
 on those ports while the logic behind them is held. From edge m+7 the ports
 take transfers again under their usual conditions, once the configuration has

@@ -235,11 +235,13 @@ prompt power ``Pp`` and early-minus-late power ``Pn``. With the raw 20-bit sums:
     new channel:   Pp = p,  Pn = n
     otherwise:     Pp = Pp + ((p - Pp) >>> CN0_SHIFT),  Pn likewise
 
+A channel is new when its channel-valid flag is clear, that is after a
+compute reset, after BIST or after an aiding record with ``restart``.
+
 With a one-chip early-late spacing the early and late noise are uncorrelated
 and their signals cancel near lock, so ``Pn`` estimates four times the noise
-variance of one arm. The measurement noise of every update, in z units, is
-
-::
+variance of one arm. The measurement noise of every update, in z units,
+comes from ``Pn`` as updated with this record::
 
     t  = 2 MEAS_SHIFT - 9
     R  = min(Pn << t, 2^23 - 1)  if t >= 0,  else  min(Pn >> -t, 2^23 - 1)
@@ -248,7 +250,7 @@ variance of one arm. The measurement noise of every update, in z units, is
 The C/N0 code, in steps of 0.5 dB-Hz, uses the signal power
 ``Ps = Pp - (Pn >> 1)`` and a piecewise-linear logarithm
 ``lg(v) = 64 e + (the six bits below the leading one)``, e being the position
-of the leading one::
+of the leading one. For e < 6 the missing low bits are 0::
 
     if Ps <= 0 or (Pn >> 1) == 0:  code = 0
     else:  code = sat(60 + (((lg(Ps) - lg(Pn >> 1)) * 1541 + 8192) >>> 14), 0, 255)
@@ -462,8 +464,12 @@ and the reciprocal are covered by the other context most of the time. The
 schedule model in ``model/schedule.py`` reports the window with the buffer
 port, the shared units' bursts and the result port, for measurements in
 ascending channel order at full input rate and ``res_ready`` high. The bound
-of 14,700 cycles holds for that order and, more generally, when no lane is
-more than 16 records ahead of another.
+of 14,700 cycles is claimed for that order, which the testbench's figure
+measures. An order that keeps one lane ahead takes longer, even when no lane
+is ever more than 16 records ahead of another: channels 0, 4, 8, .., 60
+first and then one record a lane in turn (64, 1, 2, 3, 68, 5, 6, 7, ..) took
+15,076 cycles on the RTL at four lanes, where the schedule model gives 14,943
+(run 035).
 
 The schedule model also fixes this design's own figure. An epoch that starts
 idle, runs at full input rate with ``res_ready`` high and ends drained has a
@@ -496,7 +502,14 @@ pointers, the channel-valid and aiding-valid flags and the result port, so
 every channel starts from the configuration at its next measurement and no
 torn state in the SRAMs is used (review item R9). After either reset, the
 whole configuration is copied once, and ``meas_ready`` and ``aid_ready`` stay
-low until that copy has landed. The flops that drive the macros' enables take
+low until that copy has landed. While the compute side is in reset, the register
+side holds no request, and it sends the whole set again once that reset is
+over, so the first set after a compute reset holds every write made before
+or during it. A request raised before a short compute reset can still be up
+after its release, so the compute side takes a request only once it has seen
+it low since its own reset. The held set and the held counters have no
+reset, so a reset of one side never changes a word that the other side may
+be loading. The flops that drive the macros' enables take
 their reset assertion synchronized to ``clk``, so a reset never cuts a write
 inside the macro's setup window.
 

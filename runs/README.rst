@@ -61,4 +61,5 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
                             check
 033   2026-12-23  ecc1889   SIGNOFF PASS       +0.148    0         +0.027   0         0      2,279,062   033_release_2_3.rst
 034   2026-12-23  ecc1889   release PASS       +0.148    0         +0.027   0         0      2,279,062   034_release_2_3_bars.rst
+035   2026-12-23  476cfff   RTL benches        n/a       n/a       n/a      n/a       n/a    n/a         035_interface_figures.rst
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
