@@ -334,7 +334,7 @@ SIGNOFF_FLAGS ?=
 
 # The cadence case's epoch and wait windows follow, measured by the power
 # check on the same build, each in a folder of its own.
-signoff: views check-final check-density fill-timing scan-shift xcheck idle-lockstep equivalence-units
+signoff: views check-final check-density fill-timing scan-shift xcheck crossing idle-lockstep equivalence-units
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) wake-current power-windows
 
@@ -365,6 +365,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) xcheck
+	$(MAKE) crossing
 	$(MAKE) idle-lockstep
 
 clean:
@@ -420,6 +421,16 @@ KIT_MODELS = $(foreach macro,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bis
 xcheck: $(RTL_FILES) tb/xcheck_tb.sv
 	$(call xcheck,$(KIT_MODELS))
 
+# A register reset swept across a configuration copy's apply, a record
+# offered around it: every result against the model's for the sets that may
+# serve it, and CFG_LANDED against the sets applied
+include tools/crossing.mk
+CROSSING_DIR ?= $(BUILD)/crossing
+CROSSING_SETS = tests/cases/crossing_sets.hex
+
+crossing: $(RTL_FILES) tb/crossing_tb.sv $(CROSSING_SETS)
+	$(call crossing,$(KIT_MODELS))
+
 # Every output of the RTL, before every edge of either clock, against a copy
 # whose four stage gates never close. A longer run takes LOCKSTEP_CYCLES (each
 # run's compute cycles) or LOCKSTEP_SEEDS on the command line.
@@ -431,4 +442,4 @@ idle-lockstep: $(RTL_FILES) tb/idle_lockstep_tb.sv tb/cells_lockstep.sv scripts/
 	python3 scripts/idle_lockstep.py --out $(LOCKSTEP_DIR) --cycles $(LOCKSTEP_CYCLES) --seeds $(LOCKSTEP_SEEDS) \
 		--jobs $(THREADS)
 
-.PHONY: scan-shift xcheck idle-lockstep equivalence-units
+.PHONY: scan-shift xcheck crossing idle-lockstep equivalence-units

@@ -46,7 +46,8 @@
       "+case=saturation +seed=8",
       "+case=bist_pulse +seed=9",
       "+case=cadence +seed=10",
-      "+case=idle_wake +seed=11"
+      "+case=idle_wake +seed=11",
+      "+case=reset_write +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -14,7 +14,7 @@ from pathlib import Path
 
 from model import filter as channel_filter
 from model.arith import FRAC, ONE, rnd, sat, to_fixed
-from model.filter import ADDRESS, CONFIG_REGISTERS, STATUS_REGISTERS, Pfb, aiding_record, measurement_record
+from model.filter import ADDRESS, CONFIG_REGISTERS, STATUS_REGISTERS, Config, Pfb, aiding_record, measurement_record
 from model.schedule import window
 from model.units import SEED, TWO, measurement_noise, powers, reciprocal
 
@@ -46,6 +46,29 @@ AIDING_CYCLES = 256
 # that takes a lone record to the first edge with its res_valid high.
 WAKE_WAITS = (*range(55, 76), 1000)
 RESULT_LATENCY = 692
+
+# Clk cycles that a register write of the testbench takes at most: up to a
+# cfg_clk period to its first drive point, five of handshake, and a clk cycle
+WRITE_CYCLES = 20
+
+# Writes during a compute reset: cycles from the fall of rst_n to the start
+# of the write, and from the end of its handshake to the release, each with
+# the register written
+RESET_WRITE_POINTS = ((2, 1), (5, 30), (8, 12), (11, 4), (14, 25), (17, 8), (20, 18), (3, 2))
+RESET_WRITES = (("X0_AMP", 0x1E0000), ("P0_AMP", 0x060000), ("Q_TAU", 0x000200), ("KAPPA", 0x000180),
+                ("P0_TAU", 0x030000), ("MEAS_SHIFT", 6), ("Q_PHI", 0x002000), ("X0_AMP", 0x220000))
+
+# Register files of the bursts, in address order; every register differs
+RESET_BURST_SETS = ((0x200000, 0x040000, 0x020000, 0x200000, 0x100000, 0x008000,
+                     0x000400, 0x000100, 0x001000, 0x000800, 0x000200, 0x000154, 7, 4),
+                    (0x1C0000, 0x080000, 0x030000, 0x180000, 0x0C0000, 0x00C000,
+                     0x000600, 0x000180, 0x001800, 0x000A00, 0x000300, 0x000150, 6, 3))
+
+# Crossing testbench
+CROSSING_FILE = CASES_DIR / "crossing_sets.hex"
+CROSSING_SEED = 13
+CROSSING_CHANNEL = 5
+CROSSING_WRITES = (0x000300, 0x000600)
 
 
 class Signal:
@@ -927,8 +950,124 @@ def idle_wake():
     return case
 
 
+def stale_results(case, stale, channels, sums):
+    """Fails unless every record gives another result on the stale model than on the case's."""
+    current = scratch(case.pfb)
+    for channel, values in zip(channels, sums):
+        record = measurement_record(channel, values)
+        if stale.measurement(record) == current.measurement(record):
+            raise AssertionError(f"{case.name}: channel {channel} gives the same result on the stale set")
+
+
+def reset_write():
+    """Register writes made during a compute reset, and just before it in mid-epoch, form its first set.
+
+    In the first part the block is quiet when rst_n falls, and one register
+    is written while the reset lasts. Records wait at the port as rst_n
+    rises, and are taken once that first set has landed. In the second part
+    all fourteen registers are written while records are in flight, so no
+    quiet point lets them land, and a compute reset of one to ten cycles
+    follows. Every result after a reset is checked against the register file
+    as written. A block whose first set after the reset is an older copy
+    gives other results, and the case checks that each such set would.
+    """
+    case = Case("reset_write", 12, "register writes during a compute reset and just before a short one land as "
+                                   "its first set")
+    channels = itertools.cycle(range(128))
+
+    case.comment("one register written during a compute reset, then records waiting as rst_n rises")
+    case.quiet()
+    for (offset, release), (name, value) in zip(RESET_WRITE_POINTS, RESET_WRITES):
+        case.comment(f"{name} written {offset} cycles into the reset, released about {release} cycles after the write")
+        stale = scratch(case.pfb)
+        stale.compute_reset()
+        case.command(COMPUTE_RESET, offset + WRITE_CYCLES + release)
+        case.idle(offset)
+        case.write(name, value)
+        case.pfb.compute_reset()
+        numbers = [next(channels) for _ in range(2)]
+        sums = [case.signal(number).sums() for number in numbers]
+        stale_results(case, stale, numbers, sums)
+        case.epoch(numbers, sums=sums)
+        case.quiet()
+    case.quiet(STATUS_CYCLES)
+    for name in ("CFG_LANDED", "RESULTS", "UNAIDED"):
+        case.expect_register(name)
+
+    # The sets alternate, so that each burst changes every register
+    case.comment("every register written while records are in flight, then a compute reset of 1 to 10 cycles")
+    for length in range(1, 11):
+        target = RESET_BURST_SETS[length % 2]
+        case.comment(f"burst of fourteen writes, then a {length}-cycle compute reset")
+        case.quiet()
+        case.discard(True)
+        case.epoch([next(channels) for _ in range(6)])
+        stale = scratch(case.pfb)
+        stale.registers = dict(case.pfb.registers)
+        for index, (address, (name, _, _)) in enumerate(CONFIG_REGISTERS.items()):
+            case.write(name, target[index])
+            if index == 0:
+                stale.write_register(address, target[index])
+        stale.compute_reset()
+        case.command(COMPUTE_RESET, length)
+        case.pfb.compute_reset()
+        case.discard(False)
+        numbers = [next(channels) for _ in range(4)]
+        sums = [case.signal(number).sums() for number in numbers]
+        stale_results(case, stale, numbers, sums)
+        case.epoch(numbers, sums=sums)
+    case.quiet(STATUS_CYCLES)
+    for name in ("CFG_LANDED", "RESULTS", "X0_AMP", "CN0_SHIFT"):
+        case.expect_register(name)
+    return case
+
+
 CASES = (workload, backpressure, aiding, resets, config_midepoch, bist, range_order, saturation, bist_pulse, cadence,
-         idle_wake)
+         idle_wake, reset_write)
+
+
+# crossing testbench
+
+def crossing_sets():
+    """Data of the crossing testbench: a register reset during the copy of a Q_TAU write.
+
+    One record of a fresh channel, an aiding record with restart that makes
+    the channel fresh again before each try, the two writes of Q_TAU (the
+    set before the try, and the write that the reset meets), and the results
+    that the record gives on the set before the write, the set with it, the
+    reset values and a set of zeros. The testbench accepts the first three.
+    """
+    signal = Signal(random.Random(CROSSING_SEED), CROSSING_CHANNEL)
+    record = measurement_record(CROSSING_CHANNEL, signal.sums())
+    aid = aiding_record(CROSSING_CHANNEL, 0, 0, restart=True)
+    address = ADDRESS["Q_TAU"]
+
+    def result(config):
+        pfb = Pfb()
+        pfb.config = config
+        pfb.aiding(aid)
+        return pfb.measurement(record)
+
+    configs = []
+    for value in (*CROSSING_WRITES, None):
+        pfb = Pfb()
+        if value is not None:
+            pfb.write_register(address, value)
+        configs.append(Config.from_registers(pfb.registers))
+    configs.append(Config(x0_amp=0, p0=(0,) * 5, q=(0,) * 5, kappa=0, meas_shift=0, cn0_shift=0))
+    results = [result(config) for config in configs]
+    if len(set(results)) != len(results):
+        raise AssertionError("crossing: two of the sets give the same result")
+
+    lines = [HEADER, "// register reset during a configuration copy, for tb/crossing_tb.sv",
+             "// measurement record, aiding record with restart",
+             f"{record:032x}", f"{aid:032x}",
+             "// Q_TAU before the try, Q_TAU written in it: address and value",
+             *(f"{(address << 32) | value:032x}" for value in CROSSING_WRITES)]
+    for label, beats in zip(("set before the write", "set with the write", "reset values", "zeros"), results):
+        lines.append(f"// result on the {label}")
+        lines += [f"{beat:032x}" for beat in beats]
+    return "\n".join(lines) + "\n"
 
 
 # replay
@@ -939,12 +1078,16 @@ def replay(text):
     pool = []
     discarding = False
     checked = 0
+    in_reset = False
     words = [line.strip() for line in text.splitlines() if line.strip() and not line.startswith("//")]
     index = 0
     while index < len(words):
         word = int(words[index], 16)
         opcode, operand = word >> 128, word & ((1 << 128) - 1)
         index += 1
+
+        # Writes right after a compute reset land before its release, so they join its first set
+        in_reset = in_reset and opcode in (REG_WRITE, IDLE, DISCARD)
         if opcode == EXPECT:
             beat1 = int(words[index], 16)
             if beat1 >> 128 != EXPECT_BEAT1:
@@ -965,6 +1108,8 @@ def replay(text):
             pfb.aiding(operand & ((1 << 64) - 1))
         elif opcode == REG_WRITE:
             pfb.write_register((operand >> 32) & 0xFFF, operand & 0xFFFFFFFF)
+            if in_reset:
+                pfb.compute_reset()
         elif opcode == REG_EXPECT:
             address = (operand >> 32) & 0xFFF
             if pfb.read_register(address) != operand & 0xFFFFFFFF:
@@ -975,6 +1120,7 @@ def replay(text):
             raise AssertionError(f"word {index}: {len(pool)} expected results never produced")
         elif opcode == COMPUTE_RESET:
             pfb.compute_reset()
+            in_reset = True
         elif opcode == CFG_RESET:
             pfb.config_reset()
         elif opcode == DISCARD:
@@ -1035,6 +1181,7 @@ def main():
         print(f"{case.name:16s} {len(case.lines):6d} lines  {case.results:4d} results  "
               f"about {case.cycles:6d} cycles  saturated {case.pfb.status['saturated']:5d}  "
               f"ties {case.pfb.ties:5d}")
+    (args.out / CROSSING_FILE.name).write_text(crossing_sets())
 
 
 if __name__ == "__main__":

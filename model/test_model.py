@@ -347,6 +347,11 @@ def test_cases_are_current():
     assert total < 4 << 20
 
 
+def test_crossing_sets_are_current():
+    assert gen_cases.CROSSING_FILE.read_text() == gen_cases.crossing_sets(), \
+        f"{gen_cases.CROSSING_FILE.name} is stale: run python3 -m model.gen_cases"
+
+
 def test_replay_rejects_a_wrong_result():
     text = (gen_cases.CASES_DIR / "range_order.hex").read_text().splitlines()
     index = next(i for i, line in enumerate(text) if line.startswith("007"))
