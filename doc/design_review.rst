@@ -9,7 +9,8 @@ it. Rows R16 to R20 come from a second reading of the plan, rows R21 to
 R25 from a reading of release 2.0's power architecture (the idle state and
 the clock gates), which also ran the RTL against a copy with the stage gates
 held open, and rows R26 and R27 from a reading of release 2.2's timing
-models and scan timing against the way a chip times them. The bench runs
+models and scan timing against the way a chip times them, and row R28
+from a reading of the configuration crossing under either reset. The bench runs
 are the ``+case=`` runs of ``design.json``; model tests are in
 ``model/test_model.py``.
 
@@ -81,7 +82,8 @@ are the ``+case=`` runs of ``design.json``; model tests are in
        wait for it.
      - bench ``resets`` run: compute reset and register reset alone in
        mid-traffic, a write during a compute reset, an access in the first
-       cycle after each reset.
+       cycle after each reset; bench ``reset_write`` run and ``make
+       crossing`` (see R28).
    * - R8
      - A copy at a channel boundary runs some channels' prediction on the
        old set and their updates on the new one.
@@ -246,3 +248,18 @@ are the ``+case=`` runs of ``design.json``; model tests are in
        moves behind the port buffer in the ECO stage.
      - sign-off ``slack``, ``electrical`` and ``crossings`` in shift;
        model check; runs 032 and 033.
+   * - R28
+     - A request raised before a compute reset stays up across it, so the
+       compute side applies that stale held set first and raises the
+       readies, and writes made during the reset wait for the next quiet
+       point. A register reset clears the held set while the compute side
+       can still apply it for two ``clk`` edges, so a record runs on a set
+       of zeros.
+     - serious
+     - The register side drops its request while the compute side is in
+       reset and sends the whole set once it is out; the compute side takes
+       a request only once it has seen it low since its own reset. The held
+       set and the held counters have no reset.
+     - bench ``reset_write`` run; ``make crossing``, a register reset swept
+       across the copy's apply; both fail on the RTL before the mend (run
+       036).
