@@ -8,22 +8,22 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 2.3 (commit ecc1889, run 033) is the one to
+ports and registers). Release 2.4 (commit 3ea5702, run 037) is the one to
 integrate. It has the outline, pins, ports, supplies and feed points of
-releases 1.0 to 2.0, the idle state and clock gates of release 2.0, and
-release 2.1's layout inside them with spare cells and a revision field set
-in metal (`Spare cells and the revision field`_), built with the clock
-tree's cells and skew named in the flow (release 2.2). Release 2.3 changes
-the wiring of one net: ``scan_en``'s port drives its port buffer alone
-again, in metal and via only (`Timing the scan ports`_). Its timing models
+releases 1.0 to 2.0, the idle state and clock gates of release 2.0, spare
+cells and a revision field set in metal (`Spare cells and the revision
+field`_) as from release 2.1, and the clock tree's cells and skew named in
+the flow as from release 2.2. It mends the configuration crossing under
+either reset (interface specification, "Register port"), so its layout is
+new, built by the same flow from the changed RTL. Its timing models
 carry the block's derates in their input checks, so that a chip that times
 them under its own OCV sees each arc derated once; they come for both
 modes, the shift mode's with ``scan_en`` free, and are checked against the
 netlist port by port under that OCV (`Timing models against the
 netlist`_). Release 2.2's models are optimistic at every input under the
-chip's derate and are replaced. Figures come from run 033, ``make
-signoff`` on a clean checkout of that commit, unless a row names another
-run. Run 009 gives the commands behind the views and their checks.
+chip's derate and are replaced, and release 2.3's crossing can apply a
+wrong set after a reset. Figures come from run 037, ``make signoff`` on a
+clean checkout of that commit, unless a row names another run. Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
 ================
@@ -60,14 +60,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 033 found exactly
+holds this for every datatype, fill included, and in run 037 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 033 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 037 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -146,7 +146,7 @@ derate their input checks were nominal: optimistic by up to 207 ps
 (``meas_data[120]`` setup) and 284 ps (``rst_n`` setup) at the slow corner
 against the netlist under the same derate, 6,120 of 9,944 figures beyond
 the model check's tolerance (run 032). Release 2.1's models carried the
-derates as release 2.3's do. The read-back of run 033 gave these figures:
+derates as release 2.4's do. The read-back of run 037 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -155,19 +155,18 @@ abstract against the netlist           636 pins on 634 ports and two supplies, 1
                                        obstructions, Metal1 to Metal5 covered over the L,
                                        TopMetal1 85.8%, TopMetal2 free
 pins reachable at their edge           129 ``meas_``, 66 ``aid_``, 439 others
-parasitics                             every driver annotated at both corners; 2,573
+parasitics                             every driver annotated at both corners; 2,554
                                        outputs without loads (the spares' and the
                                        revision field's unread tie cells), counted apart
-worst slack, func, slow / fast         setup +0.101 / +2.098 ns, hold +0.206 / +0.070 ns
-worst slack, shift, slow / fast        setup +16.252 / +18.428 ns, hold +0.157 / +0.027 ns
-                                       (``scan_en`` to a scan enable)
+worst slack, func, slow / fast         setup +0.080 / +1.996 ns, hold +0.201 / +0.090 ns
+worst slack, shift, slow / fast        setup +16.947 / +18.633 ns, hold +0.201 / +0.060 ns
 timing models against the netlist      every port bit, both modes and corners; see below
-GDS                                    top cell ``pfb``, 353 cell definitions, box equal
+GDS                                    top cell ``pfb``, 354 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
 
-The netlist's slow setup slack reads 47 ps lower here than in sign-off
-(+0.148 ns in run 033). The views' parasitics come from the layout flow's
+The netlist's slow setup slack reads 25 ps lower here than in sign-off
+(+0.105 ns in run 037). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
 
@@ -224,54 +223,56 @@ and so does a difference beyond:
   Both sides are timed under the derates of the block's own sign-off, so
   the allowance is set against the block's margins there: for every
   figure that the chip times against them it stays under the block's
-  slack at sign-off (hold +0.073 ns in the functional mode, setup
-  +0.148 ns, run 033), so a chip that closes on the models is still
-  covered by the block's margin. One figure is the exception:
-  ``scan_en``'s hold in shift, whose allowance of 31 ps exceeds the
-  block's +0.027 ns there; the model's figure is 2.1 ps pessimistic.
-  The largest allowance, on the latest clock-to-output at the slow corner
-  (about 4.5 ns under the derate), is 55 ps.
+  slack at sign-off (hold +0.090 ns in the functional mode and
+  +0.059 ns in shift, setup +0.105 ns, run 037), so a chip that closes on
+  the models is still covered by the block's margin. The largest
+  allowance, on the latest clock-to-output at the slow corner
+  (``meas_ready``, 4.66 ns under the derate), is 57 ps.
 - 50 ps more where an input's check is pessimistic. The model writer folds
   all the registers that an input reaches into one setup and one hold arc,
   and pairs the earliest data with the latest clock among them, so such an
   arc can be tighter than any single path by up to the spread of the clock
-  over those registers. ``cfg_clk``'s registers spread by 49 ps at the slow
-  corner (its insertion delay of 1.011 to 1.060 ns in the table of Clocks
-  and resets), about 51 ps with the late derate on the latest, and the
-  register port's hold checks are up to 34 ps pessimistic on that account.
+  over those registers and the derates' share of it. ``cfg_clk``'s pins
+  spread by 44 ps at the slow corner (its insertion delay of 0.849 to
+  0.893 ns in the table of Clocks and resets), and the register port's hold
+  checks are up to 51 ps pessimistic on that account (run 037).
   A model is never allowed to be optimistic by more than the first bound.
 
-Run 033 gave, model minus netlist, the difference nearest its limit in
+Run 037 gave, model minus netlist, the difference nearest its limit in
 each port group (the same in both modes unless two figures are given,
-func / shift), in ps, with its kind and direction:
+func / shift), in ps, with its kind, direction and allowance:
 
-============  =====================================  =====================================
-group         slow corner                            fast corner
-============  =====================================  =====================================
-measurement   +3.3, setup, optimistic                +3.0, setup, optimistic
-aiding        +7.8, late ``aid_ready``, pessimistic  +4.3, late ``aid_ready``, pessimistic
-result        +2.8, setup ``res_ready``, optimistic  +2.0, setup ``res_ready``, optimistic
-register      -34.4, hold ``reg_addr[8]``,           -15.6, hold ``reg_addr[9]``,
-              pessimistic                            pessimistic
-BIST          +2.8, setup ``bist_en``, optimistic    +2.8, setup, optimistic
-scan          +15.0, hold ``scan_in[5]``,            +8.9, hold ``scan_in[5]``,
-              optimistic (allowed 19.2)              optimistic (allowed 15.1)
-test (shift)  -2.1, hold ``scan_en``, pessimistic    -2.1, hold ``scan_en``, pessimistic
-reset         +1.6 / +2.4, setup ``cfg_rst_n``,      +1.5, setup ``rst_n``, optimistic /
-              optimistic                             -1.9, hold ``rst_n``, pessimistic
-clocks        +3.5, earliest ``clk`` insertion       +2.5, earliest ``clk`` insertion
-============  =====================================  =====================================
+============  =======================================  =======================================
+group         slow corner                              fast corner
+============  =======================================  =======================================
+measurement   +6.3, setup ``meas_data[108]``,          +5.6, setup ``meas_data[103]``,
+              optimistic (12.2)                        optimistic (11.8)
+aiding        +5.8, setup ``aid_valid``,               +5.1, setup ``aid_valid``,
+              optimistic (12.8)                        optimistic (10.3)
+result        +5.8, setup ``res_ready``,               +5.4, setup ``res_ready``,
+              optimistic (11.0)                        optimistic (10.6)
+register      -51.0, hold ``reg_addr[8]``,             +8.4, setup ``reg_wdata[5]``,
+              pessimistic (60.3)                       optimistic (11.3)
+BIST          +6.1, setup ``bist_en``,                 +4.7, setup ``bist_en``,
+              optimistic (12.7)                        optimistic (11.0)
+scan          +13.4 / +13.3, late ``scan_out[7]``,     +9.0, late ``scan_out[7]``,
+              pessimistic (29.4)                       pessimistic (17.7)
+test (shift)  +8.7, hold ``scan_en``,                  +3.3, hold ``scan_en``,
+              optimistic (28.1)                        optimistic (18.0)
+reset         +10.7 / +13.6, setup ``cfg_rst_n``,      +7.8 / +7.5, setup ``cfg_rst_n``,
+              optimistic (15.2 / 36.4)                 optimistic (12.3 / 19.5)
+clocks        +11.5, earliest ``cfg_clk`` insertion    +8.3, earliest ``cfg_clk`` insertion
+              (19.9)                                   (14.1)
+============  =======================================  =======================================
 
 9,952 figures were compared, all within their limits. ``scan_en`` has
 setup and hold on both sides in shift, where it is free, and none in the
 functional mode, which holds it at 0; ``test_mode`` has none in either
 mode, and ``reg_addr[1:0]``, ``reg_wdata[31:24]`` and the removal of the
 resets in the functional mode have none on either side either (the
-register port is word-addressed, the upper data byte is unused). The scan
-inputs' hold at the block's own driver is the figure nearest its limit:
-the driver sees the 70 fF of the scan input's long wire as one load on the
-model's pin, where the netlist's timer sees the wire's resistance too. The
-compare fails on a model with one clock-to-output arc raised by 0.1 ns, on
+register port is word-addressed, the upper data byte is unused). The
+figure nearest its limit is ``reg_wdata[5]``'s setup at the fast corner,
+8.4 ps optimistic of 11.3 allowed. The compare fails on a model with one clock-to-output arc raised by 0.1 ns, on
 one with a port's setup and hold arcs removed, and on one with a port's
 hold arc lowered by 30 ps (run 029), and on release 2.2's models, whose
 input checks are nominal, under the chip's derate (run 032).
@@ -298,15 +299,16 @@ check covers them all.
 
 ``scan_en``'s budget for the chip: it may change up to 10 ns after the mean
 ``clk`` arrival at the block's registers, and not before that arrival.
-Inside the block its tree reaches 21,454 scan enables (every scan flop's
+Inside the block its tree reaches 21,458 scan enables (every scan flop's
 and every clock gate's), the seven SRAMs' ``A_MEN`` and ``A_BIST_MEN`` and
-seven flops' data inputs, through up to 41 buffers and inverters, and
-settles at the last pin 11.6 ns after the port
-at the slow corner: setup slack +17.16 ns with the 10 ns budget. The
-earliest pin holds with +0.027 ns at the fast corner, the block's smallest
-hold slack (run 033). Release 2.2's layout missed that hold by 9 ps at the
-fast corner, on the one scan enable that the tree step's repair had left on
-the port's own net; release 2.3 puts it behind the port buffer (run 032).
+seven flops' data inputs, through the placement repair's buffers and
+inverters (20 on the worst setup path at the slow corner). Sign-off gives
+setup slack +16.93 ns with the 10 ns budget at the slow corner, and the
+earliest pin holds with +0.059 ns at the fast corner, the block's smallest
+hold slack (run 037). The ECO stage moves every load that the tree step's
+repair leaves on the port's own net behind the port buffer (three in
+release 2.4's layout), since a scan enable there missed hold by 9 ps on
+release 2.2's layout (run 032).
 The tree serves a ``scan_en`` that changes at the 25 MHz test clock; a chip
 that switches it at the functional clock (launch from shift at speed) would
 need a tree built for that, which the block does not have.
@@ -314,11 +316,11 @@ need a tree built for that, which the block does not have.
 A capture cycle asks one thing of the two test clocks: pulse one of them
 alone. Both clock pins come from one source in shift, but ``cfg_clk``
 reaches its registers about 1.4 ns ahead of ``clk``'s at the slow corner
-(0.96 to 1.11 ns against a mean of 2.41 ns) and about 0.6 ns ahead at the
-fast one. The paths from ``cfg_clk`` into ``clk`` (the register set and
+(a mean of 1.01 ns against 2.44 ns) and about 0.6 ns ahead at the fast
+one. The paths from ``cfg_clk`` into ``clk`` (the register set and
 handshake levels of the crossing, which in function are synchronized) then
-miss hold on one edge: 297 endpoints, by up to 1.13 ns at the slow corner
-and 0.49 ns at the fast one (run 032). The block's shift constraints
+miss hold on one edge: on release 2.2's layout, 297 endpoints, by up to
+1.13 ns at the slow corner and 0.49 ns at the fast one (run 032). The block's shift constraints
 therefore leave these paths without a hold check, and the chip's capture
 procedure pulses ``clk`` and ``cfg_clk`` in separate capture cycles (or
 masks the ``clk`` flops that such paths reach). Paths from ``clk`` into
@@ -338,7 +340,7 @@ Accumulate report
 accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
 5% derates and 200 ps setup uncertainty from the SDC), and lists the start
 and end points, arrival, required time, slack, the slack of the closed loop
-from the accumulator back into itself, and the path's main stages. Run 030
+from the accumulator back into itself, and the path's main stages. Run 037
 gave:
 
 ::
@@ -346,16 +348,16 @@ gave:
     Accumulate paths at the slow corner: pfb_slow.spef, pfb.sdc in mode func, times in ns
 
     lane  startpoint                                            endpoint                                   arrival  required    slack  loop slack
-    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[45]$_DFF_P_/D           7.668     8.707    1.039       1.814
-    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[11]$_DFF_P_/D           7.785     8.743    0.959       1.475
-    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[4]$_DFF_P_/D            7.587     8.758    1.171       1.458
-    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[33]$_DFF_P_/D           7.728     8.701    0.972       1.471
+    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[8]$_DFF_P_/D            7.517     8.635    1.117        1.57
+    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[0]$_DFF_P_/D            7.644     8.698    1.054       1.605
+    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[25]$_DFF_P_/D           7.357     8.602    1.245       1.821
+    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[16]$_DFF_P_/D           7.648     8.638    0.989        1.44
 
     lane 0
-      launch clock latency 2.560, clock to Q 0.416
-      16 logic cells 3.166, 6 buffers and inverters 1.501, wires 0.025
-      slowest cell 0.325 at g_lane[0].u_lane._09943_ (sg13g2_and2_1)
-      capture clock latency 2.315, uncertainty 0.199, pessimism removed 0.155, setup 0.352
+      launch clock latency 2.500, clock to Q 0.467
+      16 logic cells 3.022, 7 buffers and inverters 1.506, wires 0.022
+      slowest cell 0.313 at g_lane[0].u_lane._10040_ (sg13g2_a221oi_1)
+      capture clock latency 2.273, uncertainty 0.200, pessimism removed 0.128, setup 0.354
 
 Every path starts at ``first_pipe[3]``, which selects the addend of all 48
 accumulator bits. The accumulator's clock gate took the hold multiplexer out
@@ -372,28 +374,28 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-033:
+037:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
 ===========  ======  ===========================  ==========================
-``clk``      slow    1.231 to 2.539               2.411
-``clk``      fast    0.560 to 1.140               1.032
-``cfg_clk``  slow    0.951 to 1.000               1.027
-``cfg_clk``  fast    0.401 to 0.442               0.451
+``clk``      slow    1.392 to 2.831               2.442
+``clk``      fast    0.616 to 1.269               1.040
+``cfg_clk``  slow    0.849 to 0.893               1.011
+``cfg_clk``  fast    0.365 to 0.394               0.424
 ===========  ======  ===========================  ==========================
 
 Each range runs from the earliest clock pin inside the block to the latest.
 The earliest ``clk`` pins are the stage gates' and the SRAMs' (the stage
 gates see the clock at about 0.33 ns, but the model's range counts register
-and macro pins). The SRAMs' clock pins lead their channel registers by 0.67
-to 0.97 ns at the slow corner and 0.28 to 0.42 ns at the fast one in the
+and macro pins). The SRAMs' clock pins lead their channel registers by 0.57
+to 0.88 ns at the slow corner and 0.22 to 0.40 ns at the fast one in the
 flow's report after the tree. The mean arrival is taken with the sign-off
 constraints, so it includes the 5% derates and the input driver on each
-clock port. It is about 0.26 ns later than in release 1.2, because the stage
+clock port. It is about 0.29 ns later than in release 1.2, because the stage
 gates and the units' own gates add a level to most paths of the tree, and
-0.19 ns earlier than in release 2.0, whose tree was made of buffers where
-release 2.1's and 2.2's are made mostly of inverters. From release 2.2 the
+0.16 ns earlier than in release 2.0, whose tree was made of buffers where
+the trees since release 2.1 are made mostly of inverters. From release 2.2 the
 flow names the tree's cells and sets no skew on purpose (specification,
 "Clock tree"), so the insertion delay no longer hangs on incidental parts
 of the netlist; a tree of buffers alone on the same placement had 0.25 to
@@ -447,14 +449,14 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 033. Every clock gate's test enable is ``scan_en``, so every gate is
+run 037. Every clock gate's test enable is ``scan_en``, so every gate is
 open while the chains shift.
 
 ======  =================================  =========================  =====  ==================================
 chain   ports                              clock                      flops  lockup point
 ======  =================================  =========================  =====  ==================================
 0 to 5  ``scan_in[i]`` to ``scan_out[i]``  ``clk``                    2,611  none
-6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,605  none
+6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,609  none
 7       ``scan_in[7]`` to ``scan_out[7]``  ``clk``, then ``cfg_clk``  2,611  ``scan_lockup_7``, where the chain
                                                                              passes from ``clk`` to ``cfg_clk``
 ======  =================================  =========================  =====  ==================================
@@ -482,7 +484,7 @@ the chip's list of the spares, ``views/pfb_spares.txt`` (cluster, cell,
 instance, lower left corner in um, orientation), and the map below
 (``views/pfb_spares_map.txt``), both from the final DEF.
 
-There are 135 clusters of 22 cells: 2,970 cells, 45,315 um2 (2.0% of the
+There are 134 clusters of 22 cells: 2,948 cells, 44,979 um2 (2.0% of the
 placed cell area), 0.55 uW of leakage at the typical corner (1.8% of the
 block's). Each cluster holds two ``inv_1``, an ``inv_4``, a ``buf_1``, a
 ``buf_4``, two ``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an ``o21ai_1``,
@@ -490,7 +492,7 @@ a ``mux2_1``, an ``xor2_1``, two ``sdfrbp_1``, an ``slgcp_1``, a ``tiehi``
 and five ``tielo`` that hold every input, in four rows of at most
 30.24 um. Instances are ``spare_cNNN_KIND_I``, tie nets ``spare_cNNN_lo_I``.
 Every placed logic cell lies within 200 um (Manhattan) of a cluster's
-centre, the furthest at 190.8 um. Clusters stand twice as dense over the
+centre, the furthest at 189.5 um. Clusters stand twice as dense over the
 control logic (sequencer, intake, register file, crossing, result port) and
 along the macros' edges, and none in the notch or a macro's 20 um keep-out.
 
@@ -502,16 +504,16 @@ blank the notch; the left column is the tile's lower edge in um, x runs from
 ::
 
       2000 MMMM1.1.1     
-      1800 212111122     
-      1600 213122112     
-      1400 111111222     
-      1200 2.1.1M1M1     
-      1000 1211121111.221
-       800 2.211.11111111
+      1800 211211.22     
+      1600 213.21122     
+      1400 112111222     
+      1200 2.1.2M1M1     
+      1000 12121211.21211
+       800 2.2.1.111.1111
        600 11.1.1.1.111M1
        400 2.1.1.1.1.1M1M
-       200 22222222223M1M
-         0 11MM12.1.111M1
+       200 22222222222M1M
+         0 11MM22.1.111M1
 
 A fix that uses spares keeps the spares' places and the base layers: the
 spare's tie net is cut at the pin, and its pins are joined to the new nets
@@ -521,7 +523,7 @@ the chain's length in the test program grows by one. Spare flops hold their
 reset asserted and their clock tied low, so they draw no clock power and
 appear in no timing view until a fix connects them.
 
-The revision field's sixteen tie cells stand in one row at (403.20, 1523.34)
+The revision field's sixteen tie cells stand in one row at (381.60, 1489.32)
 um, 30.72 um long, beside the register file: for bit 7 down to bit 0, the
 bit's ``sg13g2_tiehi`` (``u_regfile.u_revision.g_bit[i].u_high``), then its
 ``sg13g2_tielo`` (``...u_low``), each 1.92 um wide. The bit's read net is
@@ -577,19 +579,18 @@ second supply, no change to the clocks. ``clk`` must keep running, since the
 block wakes from its ports on that clock.
 
 Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
-the final netlist with extracted parasitics (run 033; release 2.1's run
-027 and release 2.2's run 030 gave the same):
+the final netlist with extracted parasitics (run 037):
 
 =============================  ==========  ==========  ==========
 window                         power       clock       sequential
 =============================  ==========  ==========  ==========
-busy, dump to last result      66.7 mW     15.7 mW     27.9 mW
-wait, last result to dump      1.41 mW     0.92 mW     0.47 mW
-epoch average                  7.24 mW     2.35 mW     3.36 mW
+busy, dump to last result      67.8 mW     16.3 mW     27.9 mW
+wait, last result to dump      1.36 mW     0.85 mW     0.49 mW
+epoch average                  7.30 mW     2.34 mW     3.39 mW
 =============================  ==========  ==========  ==========
 
 Leakage is 0.03 mW, of which the spare cells draw 0.55 uW. An epoch takes
-about 7.2 uJ.
+about 7.3 uJ.
 
 The IR check takes the busy figure, the highest the block draws.
 
@@ -600,15 +601,15 @@ steps. Taking each stage at its share of the busy power, the steps are:
 edge   stage that starts          current          total
 =====  =========================  ===============  =======
 n      intake                     0.7 mA           0.7 mA
-n+1    sequencer                  3.8 mA           4.4 mA
-n+2    result, model unit,        8.8 mA           13.2 mA
+n+1    sequencer                  3.8 mA           4.5 mA
+n+2    result, model unit,        8.9 mA           13.4 mA
        reciprocal, C/N0
-n+3    lanes                      36.5 mA          49.6 mA
+n+3    lanes                      36.9 mA          50.3 mA
 =====  =========================  ===============  =======
 
 Edge n is the one that takes the first record. The clock tree to the stage
-gates and the always-on logic draw about 1.2 mA throughout. A wake by
-``bist_en`` starts all four stages at edge n+1, a step of 49.6 mA.
+gates and the always-on logic draw about 1.1 mA throughout. A wake by
+``bist_en`` starts all four stages at edge n+1, a step of 50.3 mA.
 
 The chip's grid and decoupling should carry the largest step at one edge
 without the block's rail falling by more than its IR share.
@@ -636,9 +637,9 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 034 measured 0.089%
-(1.07 mV) on the worst rail with these feed points, at the busy power of
-66.7 mW, as run 031 had on release 2.2.
+so the chip must keep its share within what is left. Run 037 measured 0.056%
+(0.67 mV) on the worst rail with these feed points, at the busy power of
+67.8 mW.
 
 Fill and density
 ================
@@ -656,8 +657,9 @@ below. The lists come from the final timing (``fill_keepout_func.txt`` and
 ``fill_keepout_shift.txt`` beside the final database). Taken as grounded
 metal, the fill then costs 5 ps of setup and no hold (run 015), 15 ps of
 setup and no hold on release 2.1's layout, which is release 2.2's, and on
-release 2.3's (runs 027, 030 and 033, ``make fill-timing``),
-where the same fill without the keep-outs cost 0.306 ns. Any fill or wiring that the
+release 2.3's (runs 027, 030 and 033, ``make fill-timing``), and 14 ps of
+setup and no hold on release 2.4's (run 037); the same fill without the
+keep-outs cost 0.306 ns on release 2.1's. Any fill or wiring that the
 chip level adds over the block must keep the same distances from those
 nets, or be timed with the block's parasitics.
 
@@ -697,9 +699,10 @@ the kit's extra DRC rules               not run (a release leaves them out above
 the kit's density rules                 not run at the block level; the chip level runs
                                         them (see Fill and density)
 SRAM insides                            black boxes in DRC and LVS
-equivalence of the synthesized          sign-off's RTL check leaves 34 of 64,830 compare
-netlist with the RTL                    points (the C/N0 estimator's cross products) to 64
-                                        random runs; they are proved on the unit alone,
+equivalence of the synthesized          sign-off's RTL check leaves 33 of 64,674 compare
+netlist with the RTL                    points (the C/N0 estimator's cross products) to
+                                        20,000 random cycles (run 037); they are proved
+                                        on the unit alone,
                                         against its RTL behind restated border lines
                                         (run 014); the final netlist is proved equal to
                                         the synthesized one in full

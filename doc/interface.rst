@@ -102,9 +102,8 @@ starts from the configuration (for a channel given a new satellite).
 - in the cycle after an aiding transfer, while the aiding word is written.
 
 Aiding therefore lands between epochs, and a late record serves the next
-epoch. A
-measurement that starts without a valid aiding record is predicted unaided,
-counted in ``UNAIDED`` and reported with the unaided flag.
+epoch. A measurement that starts without a valid aiding record is predicted
+unaided, counted in ``UNAIDED`` and reported with the unaided flag.
 
 Results
 =======
@@ -195,16 +194,16 @@ Writable fields are 24 bits (Q2.21) unless shown narrower; the unused upper
 bits read 0. ``SATURATED`` counts each lane operation whose final rounding
 saturated, once for each lane that it was not masked in. A saturation of the
 48-bit accumulator that the rounding brings back into range is not counted,
-nor are the model unit's own products. Status counters are 32 bits, wrap, and are cleared by a compute
-reset. They are copied across continually and lag the compute domain by at
-most 64 ``cfg_clk`` cycles. A register reset leaves the counters as they are
-but clears their copy on the register side, so a read just after its release
-returns 0 until the copy is refilled. On an idle block, reads acknowledged up
-to 6 ``cfg_clk`` cycles after ``cfg_rst_n`` rose returned 0, and later ones the
-counts. Between epochs the block sleeps (specification,
-"Power and the idle state"); its counters do not change then, and the copy
-pauses once it holds their last values. Nothing else at the ports differs
-while the block sleeps.
+nor are the model unit's own products. Status counters are 32 bits, wrap, and
+are cleared by a compute reset. They are copied across continually and lag the
+compute domain by at most 64 ``cfg_clk`` cycles. A register reset leaves the
+counters as they are but clears their copy on the register side, so a read
+just after its release returns 0 until the copy is refilled. On an idle block,
+reads acknowledged up to 6 ``cfg_clk`` cycles after ``cfg_rst_n`` rose
+returned 0, and later ones the counts. Between epochs the block sleeps
+(specification, "Power and the idle state"); its counters do not change then,
+and the copy pauses once it holds their last values. Nothing else at the ports
+differs while the block sleeps.
 
 Resets
 ======
@@ -276,13 +275,13 @@ first edge that samples ``bist_en`` high and edge m the last, so the session
 lasts m-n+1 cycles, one or more. Edges n and m count only while the compute
 domain is out of reset. A compute reset holds the BIST entry in reset, so
 while ``rst_n`` covers the session the block does not enter BIST, and the
-``rst_n`` rows of `Resets`_ decide what the ports do. ``meas_ready``, ``aid_ready`` and
-``res_valid`` are low at every edge from n+1 to m+6, so no transfer is taken
-on those ports while the logic behind them is held. From edge m+7 the ports
-take transfers again under their usual conditions, once the configuration has
-landed, and every channel starts from the configuration at its next
-measurement. For example, after a one-cycle pulse sampled at edge 100, a
-waiting record is taken at edge 107.
+``rst_n`` rows of `Resets`_ decide what the ports do. ``meas_ready``,
+``aid_ready`` and ``res_valid`` are low at every edge from n+1 to m+6, so no
+transfer is taken on those ports while the logic behind them is held. From
+edge m+7 the ports take transfers again under their usual conditions, once the
+configuration has landed, and every channel starts from the configuration at
+its next measurement. For example, after a one-cycle pulse sampled at edge
+100, a waiting record is taken at edge 107.
 
 =====================================  =======================================================
 transfer                               outcome

@@ -7,7 +7,7 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013, 016 to 020, 023 to 028, 030 and 031 are sign-off's
+flow's own; runs 006, 008, 012, 013, 016 to 020, 023 to 028, 030, 031, 033, 034 and 036 to 038 are sign-off's
 (the ECO's configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
 grounded metal. Run 022's timing is the flow's final report and its power
@@ -62,4 +62,11 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
 033   2026-12-23  ecc1889   SIGNOFF PASS       +0.148    0         +0.027   0         0      2,279,062   033_release_2_3.rst
 034   2026-12-23  ecc1889   release PASS       +0.148    0         +0.027   0         0      2,279,062   034_release_2_3_bars.rst
 035   2026-12-23  476cfff   RTL benches        n/a       n/a       n/a      n/a       n/a    n/a         035_interface_figures.rst
+036   2026-12-23  476cfff   slack, crossings   +0.105    0         +0.059   n/a       n/a    n/a         036_configuration_crossing.rst
+                            and electrical
+                            PARTIAL, crossing
+                            tests
+037   2026-12-23  3ea5702   SIGNOFF PASS       +0.105    0         +0.059   0         0      2,312,462   037_release_2_4.rst
+038   2026-12-23  3ea5702   release PASS,      +0.105    0         +0.059   0         0      2,312,462   038_release_2_4_bars.rst
+                            revision trial
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
