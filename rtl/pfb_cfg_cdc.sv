@@ -206,7 +206,34 @@ module pfb_cfg_cdc
   logic status_sample;
   logic status_parked;
 
-  assign status_sample = ~status_req & ~status_ack_sync & ~status_parked;
+  // After its own reset the compute side starts no status round until it has
+  // seen the register side take note of that reset: compute_live low, then
+  // high again. Until then the held counters keep the word that the register
+  // side may still be loading, and the register side's synchronizer sees the
+  // request low before the first one after the reset. A reset can only close
+  // the gate below, in a cycle in which the register side loads nothing.
+  logic live_sync;
+  logic live_low_seen;
+  logic status_open;
+
+  pfb_sync #(.WIDTH(1)) u_live_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(compute_live),
+    .q(live_sync)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live_low_seen <= 1'b0;
+      status_open <= 1'b0;
+    end else begin
+      live_low_seen <= live_low_seen | (sampled & ~live_sync);
+      status_open <= status_open | (live_low_seen & live_sync);
+    end
+  end
+
+  assign status_sample = status_open & ~status_req & ~status_ack_sync & ~status_parked;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -238,7 +265,8 @@ module pfb_cfg_cdc
     .gclk(status_clk)
   );
 
-  // No reset, for the same reason as the held set
+  // No reset: the register side may still load it in the cfg_clk edges
+  // before it sees a compute reset
   always_ff @(posedge status_clk) begin
     status_hold <= status;
   end
@@ -278,8 +306,8 @@ module pfb_cfg_cdc
   end
 
   // Status copy. The compute side's counters are cleared by its reset, but
-  // its side of the handshake stops while the reset lasts, so the copy is
-  // cleared here while the compute side is in reset.
+  // its side of the handshake stops until the register side has seen that
+  // reset, so the copy is cleared here while the compute side is in reset.
   logic copy_clk;
 
   pfb_clock_gate u_copy_gate (

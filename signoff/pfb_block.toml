@@ -86,8 +86,8 @@ reason = "in shift test_mode takes the register reset past its own synchronizer,
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_cdc.cfg_landed", "u_cfg_cdc.send_ack", "u_cfg_cdc.send_req", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_req"]
-reason = "request and acknowledge levels of the four-phase handshakes of the configuration and status crossing"
+from = ["u_cfg_cdc.cfg_landed", "u_cfg_cdc.compute_live", "u_cfg_cdc.send_ack", "u_cfg_cdc.send_req", "u_cfg_cdc.status_ack", "u_cfg_cdc.status_req"]
+reason = "request and acknowledge levels of the four-phase handshakes of the configuration and status crossing, and the register side's level that shows it has seen the compute side in and out of reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -99,4 +99,4 @@ reason = "the held configuration set, which has no reset and is loaded only in t
 scheme = "qualified"
 from = ["u_cfg_cdc.status_hold"]
 to = ["u_cfg_cdc.cfg_status"]
-reason = "the held status counters, which have no reset and are loaded only in the cycle that raises the request, so they are stable while the request is up, through either reset; the register side loads them behind the synchronized request"
+reason = "the held status counters, which have no reset and are loaded only in the cycle that raises the request, so they are stable while the request is up; after a compute reset they are not loaded until the compute side has seen the register side take note of that reset, so neither reset changes them while the register side may load them; the register side loads them behind the synchronized request"
