@@ -334,7 +334,7 @@ SIGNOFF_FLAGS ?=
 
 # The cadence case's epoch and wait windows follow, measured by the power
 # check on the same build, each in a folder of its own.
-signoff: views check-final check-density fill-timing scan-shift xcheck crossing idle-lockstep equivalence-units
+signoff: views check-final check-density fill-timing scan-shift xcheck crossing held-words idle-lockstep equivalence-units
 	signoff run signoff/pfb.toml -D build=$(BUILD) $(SIGNOFF_FLAGS)
 	$(MAKE) wake-current power-windows
 
@@ -366,6 +366,7 @@ ci:
 	$(MAKE) early
 	$(MAKE) xcheck
 	$(MAKE) crossing
+	$(MAKE) held-words
 	$(MAKE) idle-lockstep
 
 clean:
@@ -431,6 +432,16 @@ CROSSING_SETS = tests/cases/crossing_sets.hex
 crossing: $(RTL_FILES) tb/crossing_tb.sv $(CROSSING_SETS)
 	$(call crossing,$(KIT_MODELS))
 
+# Either reset swept over the phase of the crossing's handshakes: no held
+# word changes while the other side may still load it, every load finds its
+# word unchanged for a period of the loading clock, and both handshakes run
+# again after each reset
+include tools/held_words.mk
+HELD_WORDS_DIR ?= $(BUILD)/held_words
+
+held-words: $(RTL_FILES) tb/held_words_tb.sv
+	$(call held_words,$(KIT_MODELS))
+
 # Every output of the RTL, before every edge of either clock, against a copy
 # whose four stage gates never close. A longer run takes LOCKSTEP_CYCLES (each
 # run's compute cycles) or LOCKSTEP_SEEDS on the command line.
@@ -442,4 +453,4 @@ idle-lockstep: $(RTL_FILES) tb/idle_lockstep_tb.sv tb/cells_lockstep.sv scripts/
 	python3 scripts/idle_lockstep.py --out $(LOCKSTEP_DIR) --cycles $(LOCKSTEP_CYCLES) --seeds $(LOCKSTEP_SEEDS) \
 		--jobs $(THREADS)
 
-.PHONY: scan-shift xcheck crossing idle-lockstep equivalence-units
+.PHONY: scan-shift xcheck crossing held-words idle-lockstep equivalence-units
