@@ -9,8 +9,9 @@ it. Rows R16 to R20 come from a second reading of the plan, rows R21 to
 R25 from a reading of release 2.0's power architecture (the idle state and
 the clock gates), which also ran the RTL against a copy with the stage gates
 held open, and rows R26 and R27 from a reading of release 2.2's timing
-models and scan timing against the way a chip times them, and row R28
-from a reading of the configuration crossing under either reset. The bench runs
+models and scan timing against the way a chip times them, and rows R28
+and R29 from readings of the configuration and status crossing under either
+reset. The bench runs
 are the ``+case=`` runs of ``design.json``; model tests are in
 ``model/test_model.py``.
 
@@ -263,3 +264,18 @@ are the ``+case=`` runs of ``design.json``; model tests are in
      - bench ``reset_write`` run; ``make crossing``, a register reset swept
        across the copy's apply; both fail on the RTL before the mend (run
        036).
+   * - R29
+     - The held counters have no reset, but the enable of their clock gate
+       comes from flops that the compute reset clears, so the reset itself
+       loads the cleared counters while it lasts. The register side sees
+       the reset one ``cfg_clk`` edge late and can copy them in that edge
+       less than a cycle after they changed, so a read returns a mix of the
+       old count and 0.
+     - serious
+     - After its own reset the compute side starts no status round until it
+       has seen the register side's ``compute_live`` go low and high again,
+       so the gate stays closed through the reset and until the register
+       side has stopped loading and seen the request low.
+     - ``make held-words``: either reset swept over the phase of the
+       handshakes, every load of a held word checked against the word's
+       last change; fails on release 2.4's RTL (run 039).
