@@ -115,6 +115,8 @@ export RCX_SCALE_FAST = 0.88
 # ECO
 export ECO_SETUP_MARGIN = 0.05
 export ECO_ELECTRICAL_MARGIN = 10
+# Buffer put between a port and its loads where repair left none
+export ECO_PORT_BUFFER = sg13g2_buf_4
 
 # Fill and stream
 # Metal fill keeps away from the clock nets and from the nets of setup paths

@@ -57,7 +57,18 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$buffer eq ""} {
-        error "eco: port [$bterm getName] meets [llength $iterms] loads, none of them a buffer"
+        # The placement's repair can also take the port buffer out altogether
+        # and leave the port on an inverter and a load. A new buffer then
+        # goes at the port and takes every load; legal placement follows.
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(ECO_PORT_BUFFER)] \
+                        "eco_port_buffer_[$bterm getName]"]
+        set pin [$bterm getBBox]
+        $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
+        $buffer setPlacementStatus PLACED
+        set buffered [odb::dbNet_create $block "eco_port_net_[$bterm getName]"]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $buffered
+        puts "eco: [$bterm getName]: no buffer among [llength $iterms] loads, [$buffer getName] inserted"
     }
     set buffered [[$buffer findITerm X] getNet]
     # Both nets lose their wires and are routed again
