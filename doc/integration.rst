@@ -8,21 +8,23 @@ two edges, and results leave on the bottom edge toward the navigation
 processor. These notes give the chip's top level what it needs to place,
 route, time and power the block, and what the block's sign-off assumed about
 the level above it. Port functions are in the interface specification (PFB
-ports and registers). Release 2.4 (commit 3ea5702, run 037) is the one to
+ports and registers). Release 2.5 (commit 38ba518, run 040) is the one to
 integrate. It has the outline, pins, ports, supplies and feed points of
 releases 1.0 to 2.0, the idle state and clock gates of release 2.0, spare
 cells and a revision field set in metal (`Spare cells and the revision
 field`_) as from release 2.1, and the clock tree's cells and skew named in
-the flow as from release 2.2. It mends the configuration crossing under
-either reset (interface specification, "Register port"), so its layout is
-new, built by the same flow from the changed RTL. Its timing models
+the flow as from release 2.2. It has the configuration crossing of
+release 2.4 and mends the status crossing under a compute reset (interface
+specification, "Register port"), so its layout is new, built by the same
+flow from the changed RTL. Its timing models
 carry the block's derates in their input checks, so that a chip that times
 them under its own OCV sees each arc derated once; they come for both
 modes, the shift mode's with ``scan_en`` free, and are checked against the
 netlist port by port under that OCV (`Timing models against the
 netlist`_). Release 2.2's models are optimistic at every input under the
-chip's derate and are replaced, and release 2.3's crossing can apply a
-wrong set after a reset. Figures come from run 037, ``make signoff`` on a
+chip's derate and are replaced, release 2.3's crossing can apply a wrong
+set after a reset, and release 2.4's status crossing can return a status
+read that mixes two counts after a compute reset. Figures come from run 040, ``make signoff`` on a
 clean checkout of that commit, unless a row names another run. Run 009 gives the commands behind the views and their checks.
 
 Outline and pins
@@ -60,14 +62,14 @@ The correlator bank's wires land on the end of each ``meas_`` and ``aid_``
 pin from the notch side. The block keeps all its other metal at least the
 layer's spacing away from the notch edges (0.18 um on Metal1, 0.21 um on
 Metal2 to Metal5, 1.64 um on TopMetal1). The GDS check of ``make views``
-holds this for every datatype, fill included, and in run 037 found exactly
+holds this for every datatype, fill included, and in run 040 found exactly
 the 195 pin ends within that distance. The bank must in turn keep its own
 shapes of other nets 0.21 um from each pin end on the pin's layer. Away from
 the pins it may draw up to the notch edges.
 
 ``make views`` also places the abstract with a stub of the correlator bank in
 the notch, one stub pin 20 um inside the notch facing each ``meas_`` and
-``aid_`` pin, and has OpenROAD's router join every pair. In run 037 all 195
+``aid_`` pin, and has OpenROAD's router join every pair. In run 040 all 195
 nets routed with no marker and no wire outside the notch.
 
 The block's router counts the notch as an obstruction and reports each pin
@@ -146,7 +148,7 @@ derate their input checks were nominal: optimistic by up to 207 ps
 (``meas_data[120]`` setup) and 284 ps (``rst_n`` setup) at the slow corner
 against the netlist under the same derate, 6,120 of 9,944 figures beyond
 the model check's tolerance (run 032). Release 2.1's models carried the
-derates as release 2.4's do. The read-back of run 037 gave these figures:
+derates as release 2.5's do. The read-back of run 040 gave these figures:
 
 =====================================  ===================================================
 check                                  result
@@ -155,18 +157,18 @@ abstract against the netlist           636 pins on 634 ports and two supplies, 1
                                        obstructions, Metal1 to Metal5 covered over the L,
                                        TopMetal1 85.8%, TopMetal2 free
 pins reachable at their edge           129 ``meas_``, 66 ``aid_``, 439 others
-parasitics                             every driver annotated at both corners; 2,554
+parasitics                             every driver annotated at both corners; 2,592
                                        outputs without loads (the spares' and the
                                        revision field's unread tie cells), counted apart
-worst slack, func, slow / fast         setup +0.080 / +1.996 ns, hold +0.201 / +0.090 ns
-worst slack, shift, slow / fast        setup +16.947 / +18.633 ns, hold +0.201 / +0.060 ns
+worst slack, func, slow / fast         setup +0.050 / +1.981 ns, hold +0.292 / +0.081 ns
+worst slack, shift, slow / fast        setup +16.883 / +18.600 ns, hold +0.222 / +0.062 ns
 timing models against the netlist      every port bit, both modes and corners; see below
-GDS                                    top cell ``pfb``, 354 cell definitions, box equal
+GDS                                    top cell ``pfb``, 352 cell definitions, box equal
                                        to the die, empty notch
 =====================================  ===================================================
 
-The netlist's slow setup slack reads 25 ps lower here than in sign-off
-(+0.105 ns in run 037). The views' parasitics come from the layout flow's
+The netlist's slow setup slack reads 60 ps lower here than in sign-off
+(+0.110 ns in run 040). The views' parasitics come from the layout flow's
 extraction, which gives nets about 5% more capacitance than sign-off's own
 (run 008), so the views err on the safe side at the slow corner.
 
@@ -223,46 +225,46 @@ and so does a difference beyond:
   Both sides are timed under the derates of the block's own sign-off, so
   the allowance is set against the block's margins there: for every
   figure that the chip times against them it stays under the block's
-  slack at sign-off (hold +0.090 ns in the functional mode and
-  +0.059 ns in shift, setup +0.105 ns, run 037), so a chip that closes on
+  slack at sign-off (hold +0.080 ns in the functional mode and
+  +0.065 ns in shift, setup +0.110 ns, run 040), so a chip that closes on
   the models is still covered by the block's margin. The largest
   allowance, on the latest clock-to-output at the slow corner
-  (``meas_ready``, 4.66 ns under the derate), is 57 ps.
+  (``scan_out[6]``, 4.87 ns under the derate), is 59 ps.
 - 50 ps more where an input's check is pessimistic. The model writer folds
   all the registers that an input reaches into one setup and one hold arc,
   and pairs the earliest data with the latest clock among them, so such an
   arc can be tighter than any single path by up to the spread of the clock
   over those registers and the derates' share of it. ``cfg_clk``'s pins
-  spread by 44 ps at the slow corner (its insertion delay of 0.849 to
-  0.893 ns in the table of Clocks and resets), and the register port's hold
-  checks are up to 51 ps pessimistic on that account (run 037).
+  spread by 59 ps at the slow corner (its insertion delay of 0.890 to
+  0.949 ns in the table of Clocks and resets), and the register port's hold
+  checks are up to 40 ps pessimistic on that account (run 040).
   A model is never allowed to be optimistic by more than the first bound.
 
-Run 037 gave, model minus netlist, the difference nearest its limit in
+Run 040 gave, model minus netlist, the difference nearest its limit in
 each port group (the same in both modes unless two figures are given,
 func / shift), in ps, with its kind, direction and allowance:
 
 ============  =======================================  =======================================
 group         slow corner                              fast corner
 ============  =======================================  =======================================
-measurement   +6.3, setup ``meas_data[108]``,          +5.6, setup ``meas_data[103]``,
-              optimistic (12.2)                        optimistic (11.8)
-aiding        +5.8, setup ``aid_valid``,               +5.1, setup ``aid_valid``,
-              optimistic (12.8)                        optimistic (10.3)
-result        +5.8, setup ``res_ready``,               +5.4, setup ``res_ready``,
-              optimistic (11.0)                        optimistic (10.6)
-register      -51.0, hold ``reg_addr[8]``,             +8.4, setup ``reg_wdata[5]``,
-              pessimistic (60.3)                       optimistic (11.3)
-BIST          +6.1, setup ``bist_en``,                 +4.7, setup ``bist_en``,
-              optimistic (12.7)                        optimistic (11.0)
-scan          +13.4 / +13.3, late ``scan_out[7]``,     +9.0, late ``scan_out[7]``,
-              pessimistic (29.4)                       pessimistic (17.7)
-test (shift)  +8.7, hold ``scan_en``,                  +3.3, hold ``scan_en``,
-              optimistic (28.1)                        optimistic (18.0)
-reset         +10.7 / +13.6, setup ``cfg_rst_n``,      +7.8 / +7.5, setup ``cfg_rst_n``,
-              optimistic (15.2 / 36.4)                 optimistic (12.3 / 19.5)
-clocks        +11.5, earliest ``cfg_clk`` insertion    +8.3, earliest ``cfg_clk`` insertion
-              (19.9)                                   (14.1)
+measurement   +4.3, setup ``meas_data[101]``,          +4.7, setup ``meas_data[11]``,
+              optimistic (11.8)                        optimistic (13.6)
+aiding        +4.1, setup ``aid_data[12]``,            +3.8, setup ``aid_data[12]`` /
+              optimistic (20.4)                        ``aid_data[0]``, optimistic (14.6 / 14.8)
+result        +3.5, setup ``res_ready``,               +3.7, setup ``res_ready``,
+              optimistic (10.1)                        optimistic (10.8)
+register      -39.8, hold ``reg_addr[8]``,             -16.9, hold ``reg_addr[2]``,
+              pessimistic (60.1)                       pessimistic (60.1)
+BIST          +11.8, late ``bist_dout[4]``,            +4.3, setup ``bist_din[46]``,
+              pessimistic (44.8)                       optimistic (13.9)
+scan          +5.3, setup ``scan_in[0]``,              +3.5, setup ``scan_in[6]``,
+              optimistic (15.5)                        optimistic (13.8)
+test (shift)  -4.3, hold ``scan_en``,                  +3.4, setup ``scan_en``,
+              pessimistic (79.8)                       optimistic (39.3)
+reset         +1.2 / +2.6, setup ``cfg_rst_n``,        +2.7 / +3.1, setup ``rst_n``,
+              optimistic (14.6 / 34.2)                 optimistic (19.9 / 42.4)
+clocks        +4.7, earliest ``clk`` insertion         +4.0, earliest ``clk`` insertion
+              (22.7)                                   (15.6)
 ============  =======================================  =======================================
 
 9,952 figures were compared, all within their limits. ``scan_en`` has
@@ -271,8 +273,10 @@ functional mode, which holds it at 0; ``test_mode`` has none in either
 mode, and ``reg_addr[1:0]``, ``reg_wdata[31:24]`` and the removal of the
 resets in the functional mode have none on either side either (the
 register port is word-addressed, the upper data byte is unused). The
-figure nearest its limit is ``reg_wdata[5]``'s setup at the fast corner,
-8.4 ps optimistic of 11.3 allowed. The compare fails on a model with one clock-to-output arc raised by 0.1 ns, on
+figure nearest its limit is ``reg_addr[8]``'s hold at the slow corner,
+39.8 ps pessimistic of 60.1 allowed, and among those shown the optimistic
+one nearest its limit is ``meas_data[101]``'s setup at the slow corner,
+4.3 ps of 11.8. The compare fails on a model with one clock-to-output arc raised by 0.1 ns, on
 one with a port's setup and hold arcs removed, and on one with a port's
 hold arc lowered by 30 ps (run 029), and on release 2.2's models, whose
 input checks are nominal, under the chip's derate (run 032).
@@ -299,16 +303,17 @@ check covers them all.
 
 ``scan_en``'s budget for the chip: it may change up to 10 ns after the mean
 ``clk`` arrival at the block's registers, and not before that arrival.
-Inside the block its tree reaches 21,458 scan enables (every scan flop's
+Inside the block its tree reaches 21,461 scan enables (every scan flop's
 and every clock gate's), the seven SRAMs' ``A_MEN`` and ``A_BIST_MEN`` and
-seven flops' data inputs, through the placement repair's buffers and
-inverters (20 on the worst setup path at the slow corner). Sign-off gives
-setup slack +16.93 ns with the 10 ns budget at the slow corner, and the
-earliest pin holds with +0.059 ns at the fast corner, the block's smallest
-hold slack (run 037). The ECO stage moves every load that the tree step's
-repair leaves on the port's own net behind the port buffer (three in
-release 2.4's layout), since a scan enable there missed hold by 9 ps on
-release 2.2's layout (run 032).
+seven flops' data inputs, through the port buffer and the placement
+repair's buffers and inverters. Sign-off gives ``scan_en`` setup slack
++19.09 ns with the 10 ns budget at the slow corner, and its earliest pin
+holds with +0.080 ns at the fast corner (run 040; the shift mode's least
+hold, +0.065 ns, is ``cfg_rst_n`` into its synchronizer). The ECO stage
+moves every load that repair leaves on the port's own net behind the port
+buffer, and puts a buffer at the port where repair left none (release 2.5's
+layout: a buffer inserted and two loads moved behind it), since a scan
+enable there missed hold by 9 ps on release 2.2's layout (run 032).
 The tree serves a ``scan_en`` that changes at the 25 MHz test clock; a chip
 that switches it at the functional clock (launch from shift at speed) would
 need a tree built for that, which the block does not have.
@@ -340,7 +345,7 @@ Accumulate report
 accumulator at the slow corner alone, in sign-off conditions (the slow SPEF,
 5% derates and 200 ps setup uncertainty from the SDC), and lists the start
 and end points, arrival, required time, slack, the slack of the closed loop
-from the accumulator back into itself, and the path's main stages. Run 037
+from the accumulator back into itself, and the path's main stages. Run 040
 gave:
 
 ::
@@ -348,21 +353,22 @@ gave:
     Accumulate paths at the slow corner: pfb_slow.spef, pfb.sdc in mode func, times in ns
 
     lane  startpoint                                            endpoint                                   arrival  required    slack  loop slack
-    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[8]$_DFF_P_/D            7.517     8.635    1.117        1.57
-    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[0]$_DFF_P_/D            7.644     8.698    1.054       1.605
-    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[25]$_DFF_P_/D           7.357     8.602    1.245       1.821
-    3     g_lane[3].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[3].u_lane.acc[16]$_DFF_P_/D           7.648     8.638    0.989        1.44
+    0     g_lane[0].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[0].u_lane.acc[8]$_DFF_P_/D            7.980     8.758    0.778       0.791
+    1     g_lane[1].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[1].u_lane.acc[0]$_DFF_P_/D            7.712     8.762    1.051       1.203
+    2     g_lane[2].u_lane.first_pipe[3]$_DFF_PN0_/Q            g_lane[2].u_lane.acc[12]$_DFF_P_/D           7.637     8.788    1.151       1.543
+    3     g_lane[3].u_lane.u_multiplier.product[0]$_DFF_P_/Q    g_lane[3].u_lane.acc[44]$_DFF_P_/D           8.498     8.769    0.270       1.216
 
     lane 0
-      launch clock latency 2.500, clock to Q 0.467
-      16 logic cells 3.022, 7 buffers and inverters 1.506, wires 0.022
-      slowest cell 0.313 at g_lane[0].u_lane._10040_ (sg13g2_a221oi_1)
-      capture clock latency 2.273, uncertainty 0.200, pessimism removed 0.128, setup 0.354
+      launch clock latency 2.591, clock to Q 0.453
+      21 logic cells 3.769, 6 buffers and inverters 1.140, wires 0.027
+      slowest cell 0.325 at g_lane[0].u_lane._10268_ (sg13g2_and2_1)
+      capture clock latency 2.330, uncertainty 0.201, pessimism removed 0.195, setup 0.354
 
-Every path starts at ``first_pipe[3]``, which selects the addend of all 48
-accumulator bits. The accumulator's clock gate took the hold multiplexer out
-of the loop in release 2.0, so the loops gained 0.13 to 0.33 ns over release
-1.2 (0.747, 0.836, 0.987 and 0.709 ns in run 012). The generator and the
+Three paths start at ``first_pipe[3]``, which selects the addend of all 48
+accumulator bits, and lane 3's at its multiplier's product. The
+accumulator's clock gate took the hold multiplexer out of the loop in
+release 2.0, so the loops gained 0.04 to 0.56 ns over release 1.2 (0.747,
+0.836, 0.987 and 0.709 ns in run 012). The generator and the
 flow's final report read the same parasitics alike (run 009), and both time
 the slow corner's capacitance (run 008).
 
@@ -374,28 +380,28 @@ level balances the clock at each clock pin against the block's insertion
 delay, which the timing models carry as clock tree arcs. Port budgets count
 from the mean clock arrival over the clock's registers, so the top level
 should see that arrival line up with its own registers. Figures from run
-037:
+040:
 
 ===========  ======  ===========================  ==========================
 clock        corner  insertion delay, model (ns)  mean register arrival (ns)
 ===========  ======  ===========================  ==========================
-``clk``      slow    1.392 to 2.831               2.442
-``clk``      fast    0.616 to 1.269               1.040
-``cfg_clk``  slow    0.849 to 0.893               1.011
-``cfg_clk``  fast    0.365 to 0.394               0.424
+``clk``      slow    1.166 to 2.615               2.370
+``clk``      fast    0.525 to 1.142               1.019
+``cfg_clk``  slow    0.890 to 0.949               0.975
+``cfg_clk``  fast    0.378 to 0.431               0.433
 ===========  ======  ===========================  ==========================
 
 Each range runs from the earliest clock pin inside the block to the latest.
 The earliest ``clk`` pins are the stage gates' and the SRAMs' (the stage
 gates see the clock at about 0.33 ns, but the model's range counts register
-and macro pins). The SRAMs' clock pins lead their channel registers by 0.57
-to 0.88 ns at the slow corner and 0.22 to 0.40 ns at the fast one in the
+and macro pins). The SRAMs' clock pins lead their channel registers by 0.68
+to 0.95 ns at the slow corner and 0.25 to 0.44 ns at the fast one in the
 flow's report after the tree. The mean arrival is taken with the sign-off
 constraints, so it includes the 5% derates and the input driver on each
-clock port. It is about 0.29 ns later than in release 1.2, because the stage
-gates and the units' own gates add a level to most paths of the tree, and
-0.16 ns earlier than in release 2.0, whose tree was made of buffers where
-the trees since release 2.1 are made mostly of inverters. From release 2.2 the
+clock port. It is later than in release 1.2, because the stage gates and
+the units' own gates add a level to most paths of the tree, and earlier
+than in release 2.0, whose tree was made of buffers where the trees since
+release 2.1 are made mostly of inverters. From release 2.2 the
 flow names the tree's cells and sets no skew on purpose (specification,
 "Clock tree"), so the insertion delay no longer hangs on incidental parts
 of the netlist; a tree of buffers alone on the same placement had 0.25 to
@@ -449,15 +455,15 @@ Scan chains
 There are eight chains, stitched by location after the first placement, and
 they shift at 25 MHz with ``scan_en`` and ``test_mode`` high. Both clock
 ports are then driven from one source. Lengths are those of the layout of
-run 037. Every clock gate's test enable is ``scan_en``, so every gate is
+run 040. Every clock gate's test enable is ``scan_en``, so every gate is
 open while the chains shift.
 
 ======  =================================  =========================  =====  ==================================
 chain   ports                              clock                      flops  lockup point
 ======  =================================  =========================  =====  ==================================
 0 to 5  ``scan_in[i]`` to ``scan_out[i]``  ``clk``                    2,611  none
-6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,609  none
-7       ``scan_in[7]`` to ``scan_out[7]``  ``clk``, then ``cfg_clk``  2,611  ``scan_lockup_7``, where the chain
+6       ``scan_in[6]`` to ``scan_out[6]``  ``clk``                    2,611  none
+7       ``scan_in[7]`` to ``scan_out[7]``  ``clk``, then ``cfg_clk``  2,612  ``scan_lockup_7``, where the chain
                                                                              passes from ``clk`` to ``cfg_clk``
 ======  =================================  =========================  =====  ==================================
 
@@ -484,7 +490,7 @@ the chip's list of the spares, ``views/pfb_spares.txt`` (cluster, cell,
 instance, lower left corner in um, orientation), and the map below
 (``views/pfb_spares_map.txt``), both from the final DEF.
 
-There are 134 clusters of 22 cells: 2,948 cells, 44,979 um2 (2.0% of the
+There are 136 clusters of 22 cells: 2,992 cells, 45,650 um2 (2.0% of the
 placed cell area), 0.55 uW of leakage at the typical corner (1.8% of the
 block's). Each cluster holds two ``inv_1``, an ``inv_4``, a ``buf_1``, a
 ``buf_4``, two ``nand2_1``, two ``nor2_1``, an ``a21oi_1``, an ``o21ai_1``,
@@ -492,7 +498,7 @@ a ``mux2_1``, an ``xor2_1``, two ``sdfrbp_1``, an ``slgcp_1``, a ``tiehi``
 and five ``tielo`` that hold every input, in four rows of at most
 30.24 um. Instances are ``spare_cNNN_KIND_I``, tie nets ``spare_cNNN_lo_I``.
 Every placed logic cell lies within 200 um (Manhattan) of a cluster's
-centre, the furthest at 189.5 um. Clusters stand twice as dense over the
+centre, the furthest at 189.6 um. Clusters stand twice as dense over the
 control logic (sequencer, intake, register file, crossing, result port) and
 along the macros' edges, and none in the notch or a macro's 20 um keep-out.
 
@@ -503,16 +509,16 @@ blank the notch; the left column is the tile's lower edge in um, x runs from
 
 ::
 
-      2000 MMMM1.1.1     
-      1800 211211.22     
-      1600 213.21122     
-      1400 112111222     
-      1200 2.1.2M1M1     
-      1000 12121211.21211
-       800 2.2.1.111.1111
+      2000 MMMM111.1     
+      1800 212111.22     
+      1600 221121122     
+      1400 22.111212     
+      1200 2.1.1M1M1     
+      1000 122122.3.21212
+       800 2.1.1.1.111111
        600 11.1.1.1.111M1
        400 2.1.1.1.1.1M1M
-       200 22222222222M1M
+       200 22213222223M1M
          0 11MM22.1.111M1
 
 A fix that uses spares keeps the spares' places and the base layers: the
@@ -523,7 +529,7 @@ the chain's length in the test program grows by one. Spare flops hold their
 reset asserted and their clock tied low, so they draw no clock power and
 appear in no timing view until a fix connects them.
 
-The revision field's sixteen tie cells stand in one row at (381.60, 1489.32)
+The revision field's sixteen tie cells stand in one row at (333.60, 1512.00)
 um, 30.72 um long, beside the register file: for bit 7 down to bit 0, the
 bit's ``sg13g2_tiehi`` (``u_regfile.u_revision.g_bit[i].u_high``), then its
 ``sg13g2_tielo`` (``...u_low``), each 1.92 um wide. The bit's read net is
@@ -579,18 +585,18 @@ second supply, no change to the clocks. ``clk`` must keep running, since the
 block wakes from its ports on that clock.
 
 Power at the typical corner (1.2 V, 25 C), from the sign-off power check on
-the final netlist with extracted parasitics (run 037):
+the final netlist with extracted parasitics (run 040):
 
 =============================  ==========  ==========  ==========
 window                         power       clock       sequential
 =============================  ==========  ==========  ==========
-busy, dump to last result      67.8 mW     16.3 mW     27.9 mW
-wait, last result to dump      1.36 mW     0.85 mW     0.49 mW
-epoch average                  7.30 mW     2.34 mW     3.39 mW
+busy, dump to last result      68.4 mW     16.7 mW     28.3 mW
+wait, last result to dump      1.57 mW     1.03 mW     0.52 mW
+epoch average                  7.54 mW     2.54 mW     3.45 mW
 =============================  ==========  ==========  ==========
 
 Leakage is 0.03 mW, of which the spare cells draw 0.55 uW. An epoch takes
-about 7.3 uJ.
+about 7.5 uJ.
 
 The IR check takes the busy figure, the highest the block draws.
 
@@ -602,14 +608,14 @@ edge   stage that starts          current          total
 =====  =========================  ===============  =======
 n      intake                     0.7 mA           0.7 mA
 n+1    sequencer                  3.8 mA           4.5 mA
-n+2    result, model unit,        8.9 mA           13.4 mA
+n+2    result, model unit,        8.8 mA           13.2 mA
        reciprocal, C/N0
-n+3    lanes                      36.9 mA          50.3 mA
+n+3    lanes                      37.6 mA          50.8 mA
 =====  =========================  ===============  =======
 
 Edge n is the one that takes the first record. The clock tree to the stage
-gates and the always-on logic draw about 1.1 mA throughout. A wake by
-``bist_en`` starts all four stages at edge n+1, a step of 50.3 mA.
+gates and the always-on logic draw about 1.3 mA throughout. A wake by
+``bist_en`` starts all four stages at edge n+1, a step of 50.8 mA.
 
 The chip's grid and decoupling should carry the largest step at one edge
 without the block's rail falling by more than its IR share.
@@ -637,9 +643,9 @@ straps.
 
 The specification's static IR drop limit of 2.5% per rail is the block's own
 share, measured at its supply pins. The chip's grid adds its own drop on top,
-so the chip must keep its share within what is left. Run 037 measured 0.056%
-(0.67 mV) on the worst rail with these feed points, at the busy power of
-67.8 mW.
+so the chip must keep its share within what is left. Run 040 measured 0.087%
+(1.04 mV, VSS) on the worst rail with these feed points, at the busy power
+of 68.4 mW.
 
 Fill and density
 ================
@@ -658,7 +664,9 @@ below. The lists come from the final timing (``fill_keepout_func.txt`` and
 metal, the fill then costs 5 ps of setup and no hold (run 015), 15 ps of
 setup and no hold on release 2.1's layout, which is release 2.2's, and on
 release 2.3's (runs 027, 030 and 033, ``make fill-timing``), and 14 ps of
-setup and no hold on release 2.4's (run 037); the same fill without the
+setup and no hold on release 2.4's (run 037), and on release 2.5's none
+of the functional mode's slow setup, at most 28 ps of setup in shift (on
++16.9 ns) and no hold (run 040); the same fill without the
 keep-outs cost 0.306 ns on release 2.1's. Any fill or wiring that the
 chip level adds over the block must keep the same distances from those
 nets, or be timed with the block's parasitics.
@@ -699,9 +707,9 @@ the kit's extra DRC rules               not run (a release leaves them out above
 the kit's density rules                 not run at the block level; the chip level runs
                                         them (see Fill and density)
 SRAM insides                            black boxes in DRC and LVS
-equivalence of the synthesized          sign-off's RTL check leaves 33 of 64,674 compare
+equivalence of the synthesized          sign-off's RTL check leaves 32 of 64,686 compare
 netlist with the RTL                    points (the C/N0 estimator's cross products) to
-                                        20,000 random cycles (run 037); they are proved
+                                        20,000 random cycles (run 040); they are proved
                                         on the unit alone,
                                         against its RTL behind restated border lines
                                         (run 014); the final netlist is proved equal to

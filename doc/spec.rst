@@ -840,8 +840,8 @@ free spot within 150 um, and a cluster is added beside any placed cell that
 is still out of reach (port buffers at the core's edge, cells between the
 macros). A cluster keeps 10 um of rows free around it, lies inside the L,
 and none stands in the notch or in a macro's 20 um keep-out. On release
-2.1's placement this gives 135 clusters (2,970 cells, 0.045 mm2), and on
-release 2.4's 134 (2,948 cells).
+2.1's placement this gives 135 clusters (2,970 cells, 0.045 mm2), on
+release 2.4's 134 (2,948 cells) and on release 2.5's 136 (2,992 cells).
 
 **Placement and protection.** The clusters are placed after global
 placement and ahead of legal placement, fixed and dont_touch, with their

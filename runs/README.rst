@@ -7,11 +7,11 @@ the last column. Timing is setup at the slow corner (1.08 V, 125 C) with 5%
 derates and 200 ps uncertainty; hold is at the fast corner. Overflow counts
 global-route edges over the physical tracks, with the edges over the router's
 reduced planning capacity in parentheses. Figures of runs 001 to 005 are the
-flow's own; runs 006, 008, 012, 013, 016 to 020, 023 to 028, 030, 031, 033, 034 and 036 to 038 are sign-off's
+flow's own; runs 006, 008, 012, 013, 016 to 020, 023 to 028, 030, 031, 033, 034, 036 to 038, 040 and 041 are sign-off's
 (the ECO's configuration in 018 to 020), run 009 reads the hand-off views in OpenSTA,
 and run 015 is the flow's extraction of the filled layout, the fill taken as
 grounded metal. Run 022's timing is the flow's final report and its power
-sign-off's. The DRC count of runs 010, 012 and 013 is the kit's density
+sign-off's; run 039's is the flow's report after the ECO stage. The DRC count of runs 010, 012 and 013 is the kit's density
 items, all of them windows over the notch or TopMetal2 (see run 010); the
 main rules are clean. From run 016 the kit's density deck is left to the chip
 level. Area is that of the synthesized cells up to run 011 and of the placed
@@ -68,5 +68,10 @@ run   date        commit    stage reached      WNS (ns)  TNS (ns)  hold     over
                             tests
 037   2026-12-23  3ea5702   SIGNOFF PASS       +0.105    0         +0.059   0         0      2,312,462   037_release_2_4.rst
 038   2026-12-23  3ea5702   release PASS,      +0.105    0         +0.059   0         0      2,312,462   038_release_2_4_bars.rst
+                            revision trial
+039   2026-12-23  e1cea64   RTL benches, ECO   +0.049    0         +0.069   n/a       n/a    n/a         039_status_crossing.rst
+                            stage (flow)
+040   2026-12-23  38ba518   SIGNOFF PASS       +0.110    0         +0.065   0         0      2,300,106   040_release_2_5.rst
+041   2026-12-23  38ba518   release PASS,      +0.110    0         +0.065   0         0      2,300,106   041_release_2_5_bars.rst
                             revision trial
 ====  ==========  ========  =================  ========  ========  =======  ========  =====  ==========  ============================
