@@ -509,8 +509,10 @@ or during it. A request raised before a short compute reset can still be up
 after its release, so the compute side takes a request only once it has seen
 it low since its own reset, and it starts no status round after its reset
 until it has seen the register side note that reset and its end. The held set
-and the held counters have no reset, and no reset opens their clock gates, so
-a reset of one side never changes a word that the other side may be loading. The flops that drive the macros' enables take
+and the held counters have no reset, and a reset only ever closes their clock
+gates; each is loaded again only as a new request rises, which the other side
+sees through its synchronizer, so a reset of one side never changes a word
+that the other side may be loading. The flops that drive the macros' enables take
 their reset assertion synchronized to ``clk``, so a reset never cuts a write
 inside the macro's setup window.
 
